@@ -1,0 +1,29 @@
+# ray_state: the ray-state partition
+kind = "block"
+kit = "asap7"
+cells = 44000
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[timing]
+max_delay_ns = 1.067
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.067
+uncertainty_ns = [0.008, 0.032]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.032]
+
+[power]
+macro_mw = { fakeram_256x128 = 6.0, fakeram7_128x64 = 3.0 }
