@@ -36,15 +36,15 @@ The top-level budgets are the specification's. They are listed in the table
 below for ``func``. In ``shift`` every data port has 5,000 ps in each direction
 against its own clock.
 
-==========================  ==========  ==========  =============
-Ports                       Input (ps)  Output (ps) Clock
-==========================  ==========  ==========  =============
-trv0_*, trv1_*              427         373         clk
-rsp0_*, rsp1_*              427         373         clk
-l2req_*, l2fill_*           480         480         clk
-apb_* (APB slave)           5,000       5,000       apb_pclk
-scan_in, scan_out           0           0           clk, apb_pclk
-==========================  ==========  ==========  =============
+==========================  ==========  ===========  =============
+Ports                       Input (ps)  Output (ps)  Clock
+==========================  ==========  ===========  =============
+trv0_*, trv1_*              427         373          clk
+rsp0_*, rsp1_*              427         373          clk
+l2req_*, l2fill_*           480         480          clk
+apb_* (APB slave)           5,000       5,000        apb_pclk
+scan_in, scan_out           0           0            clk, apb_pclk
+==========================  ==========  ===========  =============
 
 Scan chain 4 (``scan_in[4]``, ``scan_out[4]``) shifts the APB registers and is
 timed against ``apb_pclk``. Chains 0 to 3 belong to the top's core registers,
@@ -66,31 +66,31 @@ which is at most about 450 um (bank 3 to ``ray_state``). The receiving level's
 share covers its input muxing and the setup of its capture register. The
 shares are given in the table below.
 
-===================================  =============  =========  ==============
-Path                                 Launch (ps)    Top (ps)   Capture (ps)
-===================================  =============  =========  ==============
-partition register to partition      200            500        335
-top register to partition            700 (top's)               335
-partition register to top register   200            835 (top's)
-partition to top and back (takes)    200            550        285
-synchronized reset to partition      400 (top's)               635
-===================================  =============  =========  ==============
+===================================  ===========  ===========  ============
+Path                                 Launch (ps)  Top (ps)     Capture (ps)
+===================================  ===========  ===========  ============
+partition register to partition      200          500          335
+top register to partition            (in top)     700          335
+partition register to top register   200          835          (in top)
+partition to top and back (takes)    200          550          285
+synchronized reset to partition      (in top)     400          635
+===================================  ===========  ===========  ============
 
 A partition's SDC holds the partition to its own share, and gives the rest of
 the cycle to the outside as a port delay. The values that follow are used at
 both partitions, in both modes, since the top's share is logic and wire and
 does not follow the period.
 
-=================================================  ==========  ===============
-Partition ports                                    Delay (ps)  Kind
-=================================================  ==========  ===============
-outputs (launched from registers)                  835         output
-inputs driven through the top's routing            700         input
-``rsp_take`` (bank), ``ersp_take``, ``l2rd_ready``  750         input
-``rst_n`` (already synchronized by the top)        400         input
-``scan_in``, ``scan_out`` in ``shift``             5,500       input, output
-``scan_in``, ``scan_out`` in ``func``              0           input, output
-=================================================  ==========  ===============
+====================================================  ==========  ===============
+Partition ports                                       Delay (ps)  Kind
+====================================================  ==========  ===============
+outputs (launched from registers)                     835         output
+inputs driven through the top's routing               700         input
+``rsp_take`` (bank), ``ersp_take``, ``l2rd_ready``    750         input
+``rst_n`` (already synchronized by the top)           400         input
+``scan_in``, ``scan_out`` in ``shift``                5,500       input, output
+``scan_in``, ``scan_out`` in ``func``                 0           input, output
+====================================================  ==========  ===============
 
 The scan budget in ``shift`` is the top's 5,000 ps and 500 ps for the route
 between the notch and the partition. Every ``-min`` delay is 0, so hold at a

@@ -1,0 +1,46 @@
+# ============================================================================
+# ray_state.toml : sign-off of the ray-state partition
+# ============================================================================
+include = "signoff/ray_state.limits.toml"
+design  = "designs/ray_state.json"
+
+# ----------------------------------------------------------------------------
+# Built views
+# ----------------------------------------------------------------------------
+[files]
+synth = "build/ray_state/synth.v"
+def   = "build/ray_state/final.def"
+gds   = "build/ray_state/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/ray_state_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ray_state_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# SRAM macros
+# ----------------------------------------------------------------------------
+# The kit's fakeram models OR successive writes, and the 128x64 has none, so
+# the project's own are used.
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after placement"
