@@ -73,11 +73,11 @@ and hold uncertainty 8 ps.
 ==================== ============= ============= =================================
 Ports                Base (ps)     ECO (ps)      Meaning
 ==================== ============= ============= =================================
-trv*_ input          427           534           external delay before the pin
-rsp*_ output         373           480           external delay after the pin
-l2req_ output        480           480           external delay after the pin
-l2fill_ input        480           480           external delay before the pin
-apb_ in and out      5,000         5,000         against ``apb_pclk``
+``trv*_`` input      427           534           external delay before the pin
+``rsp*_`` output     373           480           external delay after the pin
+``l2req_*`` output   480           480           external delay after the pin
+``l2fill_*`` input   480           480           external delay before the pin
+``apb_*`` in, out    5,000         5,000         against ``apb_pclk``
 ==================== ============= ============= =================================
 
 5 Views Delivered
