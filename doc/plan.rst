@@ -214,10 +214,10 @@ The bank answers an allocation as follows. If the tag matches, it reserves
 that way and acknowledges a hit (no tag write and no writeback). Otherwise it
 picks the pseudo-LRU way among the ways that are not reserved, writes the new
 tag with no valid sectors, moves the victim's dirty sectors into its writeback
-buffer before the new tag is visible, reserves the way and acknowledges. It
-refuses the allocation when all four ways are reserved, when its writeback
-buffer cannot take four more sectors, or when a writeback of the requested
-line is still in the bank. On a refusal the MSHR's list moves to the wait list
+buffer before the new tag is visible, reserves the way and acknowledges. An
+allocation waits while the writeback buffer cannot take four more sectors. It
+is refused when all four ways are reserved, or when a writeback of the
+requested line is still in the bank. On a refusal the MSHR's list moves to the wait list
 and the MSHR is freed.
 
 An MSHR holds the line address, the way, the requested, issued and received
