@@ -143,24 +143,21 @@ module rs_mshr_file
   logic               fail_found;
   logic [ENTRIES-1:0] fail_onehot;
 
-  always_comb begin
-    free_found  = 1'b0;
-    free_onehot = '0;
-    fail_found  = 1'b0;
-    fail_onehot = '0;
-    for (int i = 0; i < ENTRIES; i++) begin
-      if (free_vec[i] && !free_found) begin
-        free_found     = 1'b1;
-        free_onehot[i] = 1'b1;
-      end
-      if (fail_vec[i] && !fail_found) begin
-        fail_found     = 1'b1;
-        fail_onehot[i] = 1'b1;
-      end
+  // Lowest set bit, so that synthesis builds a prefix tree, not a chain
+  assign free_onehot = free_vec & (~free_vec + ENTRIES'(1));
+  assign fail_onehot = fail_vec & (~fail_vec + ENTRIES'(1));
+  assign free_found  = |free_vec;
+  assign fail_found  = |fail_vec;
+
+  // Registered for the wait list and the refill retries, which only need to
+  // know that an MSHR was free a cycle ago. A late retry is parked again.
+  always_ff @(posedge clk) begin
+    if (!rst_n_int) begin
+      free_any <= 1'b0;
+    end else begin
+      free_any <= free_found;
     end
   end
-
-  assign free_any = free_found;
 
   // ==========================================================================
   // Miss decision
@@ -255,7 +252,6 @@ module rs_mshr_file
   logic [ENTRIES-1:0] done_above;
   logic [ENTRIES-1:0] load_onehot;
   logic               load_found_above;
-  logic               load_found_any;
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
@@ -263,24 +259,9 @@ module rs_mshr_file
     end
   end
 
-  always_comb begin
-    load_found_above = 1'b0;
-    load_found_any   = 1'b0;
-    load_onehot      = '0;
-    for (int i = 0; i < ENTRIES; i++) begin
-      if (done_above[i] && !load_found_above) begin
-        load_found_above = 1'b1;
-        load_onehot      = '0;
-        load_onehot[i]   = 1'b1;
-      end
-    end
-    for (int i = 0; i < ENTRIES; i++) begin
-      if (done_vec[i] && !load_found_any && !load_found_above) begin
-        load_found_any = 1'b1;
-        load_onehot[i] = 1'b1;
-      end
-    end
-  end
+  assign load_found_above = |done_above;
+  assign load_onehot      = load_found_above ? (done_above & (~done_above + ENTRIES'(1)))
+                                             : (done_vec & (~done_vec + ENTRIES'(1)));
 
   assign done_any   = |done_vec;
   assign load_valid = done_any;
@@ -329,16 +310,13 @@ module rs_mshr_file
   logic [MSHR_W-1:0]  send_index;
 
   always_comb begin
-    send_found  = 1'b0;
-    send_onehot = '0;
     for (int i = 0; i < ENTRIES; i++) begin
       send_vec[i] = (state[i] == ST_ALLOC) && !sent[i] && alloc_avail[line[i][1:0]];
-      if (send_vec[i] && !send_found) begin
-        send_found     = 1'b1;
-        send_onehot[i] = 1'b1;
-      end
     end
   end
+
+  assign send_onehot = send_vec & (~send_vec + ENTRIES'(1));
+  assign send_found  = |send_vec;
 
   always_comb begin
     send_line  = '0;
@@ -389,16 +367,16 @@ module rs_mshr_file
   logic [MSHR_W-1:0]  read_index;
   logic               read_load;
 
+  logic [ENTRIES-1:0] read_vec;
+
   always_comb begin
-    read_found  = 1'b0;
-    read_onehot = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      if ((state[i] == ST_OPEN) && ((requested[i] & ~issued[i]) != 4'b0000) && !read_found) begin
-        read_found     = 1'b1;
-        read_onehot[i] = 1'b1;
-      end
+      read_vec[i] = (state[i] == ST_OPEN) && ((requested[i] & ~issued[i]) != 4'b0000);
     end
   end
+
+  assign read_onehot = read_vec & (~read_vec + ENTRIES'(1));
+  assign read_found  = |read_vec;
 
   always_comb begin
     read_line  = '0;
