@@ -52,7 +52,7 @@ set core [at_mean_arrival clk]
 
 # top-level routing into the partition
 set routed_in [get_ports -filter {direction == input && name != clk && name != rst_n && name !~ scan_* && name != rsp_take} *]
-set_input_delay  {*}$core -max 700 $routed_in
+set_input_delay  {*}$core -max 600 $routed_in
 set_input_delay  {*}$core -min 0   $routed_in
 
 # decisions the top returns in the same cycle

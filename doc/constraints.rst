@@ -62,15 +62,17 @@ A path between a partition and the top, or between two partitions, is one core
 cycle long. After the 32 ps setup uncertainty, 1,035 ps remain. The launching
 level's share covers its clock-to-output and its output buffering. The top's
 share covers the crossbar and arbitration logic and the wire across the spine,
-which is at most about 450 um (bank 3 to ``ray_state``). The receiving level's
-share covers its input muxing and the setup of its capture register. The
-shares are given in the table below.
+which is at most about 450 um (bank 3 to ``ray_state``). With the router's
+estimate for M5 (19 ohm and 0.17 fF per um) and a BUFx4 every 100 um, that wire
+costs about 200 ps at the slow corner. The receiving level's share covers its
+input muxing, such as a bank's queue write, and the setup of its capture
+register. The shares are given in the table below.
 
 ===================================  ===========  ===========  ============
 Path                                 Launch (ps)  Top (ps)     Capture (ps)
 ===================================  ===========  ===========  ============
-partition register to partition      200          500          335
-top register to partition            (in top)     700          335
+partition register to partition      200          400          435
+top register to partition            (in top)     600          435
 partition register to top register   200          835          (in top)
 partition to top and back (takes)    200          550          285
 synchronized reset to partition      (in top)     400          635
@@ -85,7 +87,7 @@ does not follow the period.
 Partition ports                                       Delay (ps)  Kind
 ====================================================  ==========  ===============
 outputs (launched from registers)                     835         output
-inputs driven through the top's routing               700         input
+inputs driven through the top's routing               600         input
 ``rsp_take`` (bank), ``ersp_take``, ``l2rd_ready``    750         input
 ``rst_n`` (already synchronized by the top)           400         input
 ``scan_in``, ``scan_out`` in ``shift``                5,500       input, output

@@ -8,7 +8,7 @@ design  = "designs/ray_state.json"
 # Built views
 # ----------------------------------------------------------------------------
 [files]
-synth = "build/ray_state/synth.v"
+synth = "build/ray_state/synth/ray_state.v"
 def   = "build/ray_state/final.def"
 gds   = "build/ray_state/final.gds"
 
@@ -22,6 +22,38 @@ sdc  = ["constraints/ray_state_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/ray_state_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# The partition's share of each path across the top, as derived in the timing
+# constraints document (section 3).
+[[timing.port]]
+name      = ["ersp_take", "l2rd_ready"]
+input_ns  = [0.0, 0.750]
+
+[[timing.port]]
+name      = ["rst_n"]
+input_ns  = [0.0, 0.400]
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["shift"]
+input_ns  = [0.0, 5.5]
+output_ns = [0.0, 5.5]
+
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 0.600]
+output_ns = [0.0, 0.835]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
 
 # ----------------------------------------------------------------------------
 # SRAM macros
