@@ -107,6 +107,7 @@ module nc_l2_arbiter
   logic [3:0] writeback_request;
   logic [1:0] pointer;
   logic [1:0] chosen;
+  logic       writeback_any;
   logic       writeback_go;
 
   assign writeback_request = head_valid & ~head_kind;
@@ -122,8 +123,9 @@ module nc_l2_arbiter
     end
   end
 
-  assign writeback_go = can_load & (writeback_request != 4'b0);
-  assign pop          = writeback_go ? (4'b1 << chosen) : 4'b0;
+  assign writeback_any = writeback_request != 4'b0;
+  assign writeback_go  = can_load & writeback_any;
+  assign pop           = writeback_go ? (4'b1 << chosen) : 4'b0;
 
   // A read waits while any writeback is held, so that it never passes a
   // writeback of its own line.
@@ -140,9 +142,15 @@ module nc_l2_arbiter
   end
 
   // Credits
-  logic load;
+  // Both next counts are formed from flops, and the ready pin only selects
+  // between them.
+  logic       load;
+  logic [3:0] credit_keep;
+  logic [3:0] credit_take;
 
-  assign load = writeback_go | read_go;
+  assign load        = writeback_go | read_go;
+  assign credit_keep = credit_count + {3'b0, credit_q};
+  assign credit_take = credit_keep - 4'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -150,7 +158,7 @@ module nc_l2_arbiter
       credit_count <= 4'(L2_CREDITS);
     end else begin
       credit_q     <= l2req_credit;
-      credit_count <= credit_count - {3'b0, load} + {3'b0, credit_q};
+      credit_count <= load ? credit_take : credit_keep;
     end
   end
 
@@ -159,37 +167,42 @@ module nc_l2_arbiter
   // ------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       l2req_valid <= 1'b0;
-      l2req_write <= 1'b0;
-      l2req_mask  <= 4'b0;
-      l2req_id    <= '0;
-    end else begin
-      if (load)
-        l2req_valid <= 1'b1;
-      else if (l2req_ready)
-        l2req_valid <= 1'b0;
-
-      if (load) begin
-        l2req_write <= writeback_go;
-        l2req_mask  <= writeback_go ? 4'b0 : read_mask;
-        l2req_id    <= writeback_go ? '0 : read_mshr;
-      end
-    end
+    else if (load)
+      l2req_valid <= 1'b1;
+    else if (l2req_ready)
+      l2req_valid <= 1'b0;
   end
 
+  // The gate is open during reset so that the control fields clear; the
+  // address and data need no reset. The fields choose by writeback_any, which
+  // equals writeback_go whenever the gate is open, to keep the ready pin off
+  // their data inputs.
   logic gated_clk;
 
   clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (load),
+    .enable      (load | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
 
   always_ff @(posedge gated_clk) begin
-    l2req_addr <= writeback_go ? head_addr[chosen] : {read_addr, 2'b00};
-    l2req_data <= writeback_go ? head_data[chosen] : 256'b0;
+    if (!rst_n) begin
+      l2req_write <= 1'b0;
+      l2req_mask  <= 4'b0;
+      l2req_id    <= '0;
+    end else begin
+      l2req_write <= writeback_any;
+      l2req_mask  <= writeback_any ? 4'b0 : read_mask;
+      l2req_id    <= writeback_any ? '0 : read_mshr;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    l2req_addr <= writeback_any ? head_addr[chosen] : {read_addr, 2'b00};
+    l2req_data <= writeback_any ? head_data[chosen] : 256'b0;
   end
 
 endmodule

@@ -79,7 +79,9 @@ module nc_port_in (
 
   // Payload
   always_ff @(posedge clk) begin
-    if (accept)
+    // Loaded on every cycle of ready, valid or not. Ready guarantees that the
+    // register is free, and the enable stays off the input pins.
+    if (trv_ready)
       in_entry <= {stamp, trv_ray, trv_op, trv_data};
 
     if (skid_pop)

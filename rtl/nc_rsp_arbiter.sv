@@ -49,10 +49,12 @@ module nc_rsp_arbiter
   logic [2:0] last_index;
   logic [1:0] limit;
   logic       first_port;
+  logic [7:0] request_padded;
 
-  assign request    = {ersp_valid, bank_rsp_valid};
-  assign limit      = {1'b0, credit_avail[0]} + {1'b0, credit_avail[1]};
-  assign first_port = ~credit_avail[0];
+  assign request        = {ersp_valid, bank_rsp_valid};
+  assign request_padded = {3'b0, request};
+  assign limit          = {1'b0, credit_avail[0]} + {1'b0, credit_avail[1]};
+  assign first_port     = ~credit_avail[0];
 
   always_comb begin
     logic [1:0] found;
@@ -66,7 +68,7 @@ module nc_rsp_arbiter
       index = pointer + i[2:0];
       if (index >= 3'd5)
         index = index - 3'd5;
-      if (request[index] && found < limit) begin
+      if (request_padded[index] && found < limit) begin
         grant[index]      = 1'b1;
         grant_port[index] = (found == 2'd0) ? first_port : 1'b1;
         last_index        = index;
@@ -87,14 +89,25 @@ module nc_rsp_arbiter
   end
 
   // Credit update
+  // The first grant takes port 0 if it has credit and the second takes port 1,
+  // so the ports used follow from the number of requests alone and the credit
+  // path stays clear of the round robin.
+  logic       request_any;
+  logic       request_two;
   logic [1:0] port_used;
 
   always_comb begin
-    port_used = 2'b00;
+    logic [2:0] count;
+
+    count = 3'd0;
     for (int r = 0; r < 5; r++)
-      if (grant[r])
-        port_used[grant_port[r]] = 1'b1;
+      count = count + {2'b0, request[r]};
+    request_any = count != 3'd0;
+    request_two = count >= 3'd2;
   end
+
+  assign port_used[0] = credit_avail[0] & request_any;
+  assign port_used[1] = credit_avail[1] & (credit_avail[0] ? request_two : request_any);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
