@@ -1,5 +1,5 @@
 // ============================================================================
-// bank_response_fifo.sv : two-entry response FIFO with room check
+// bank_response_fifo.sv : three-entry response FIFO with room check
 // ============================================================================
 
 module bank_response_fifo
@@ -35,49 +35,53 @@ module bank_response_fifo
   // Entries
   // ---------------------------------------------------------------------------
 
-  logic             head_valid;
-  logic             tail_valid;
-  logic [WIDTH-1:0] head;
-  logic [WIDTH-1:0] tail;
+  // The take arrives late in the cycle, so it only enables the clock gates and
+  // never selects data.
+  logic [2:0]       valid;
+  logic [WIDTH-1:0] entry [3];
 
   wire [WIDTH-1:0] incoming = {push_ray, push_pop, push_entry, push_node};
-  wire             take     = rsp_take && head_valid;
+  wire             take     = rsp_take && valid[0];
 
-  wire head_load = take ? (tail_valid || push) : (push && !head_valid);
-  wire tail_load = push && (take ? tail_valid : head_valid);
+  logic [2:0] load;
 
-  logic head_clk;
-  logic tail_clk;
+  assign load[0] = take ? (valid[1] || push) : (push && !valid[0]);
+  assign load[1] = take ? (valid[2] || (valid[1] && push)) : (push && valid[0] && !valid[1]);
+  assign load[2] = push && (take ? valid[2] : valid[1]);
 
-  clock_gate u_head_gate (
-    .clk         (clk),
-    .enable      (head_load),
-    .test_enable (scan_en),
-    .gated_clk   (head_clk)
-  );
+  for (genvar i = 0; i < 3; i++) begin : g_entry
+    logic entry_clk;
 
-  clock_gate u_tail_gate (
-    .clk         (clk),
-    .enable      (tail_load),
-    .test_enable (scan_en),
-    .gated_clk   (tail_clk)
-  );
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load[i]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
 
-  always_ff @(posedge head_clk) begin
-    head <= (take && tail_valid) ? tail : incoming;
+    logic [WIDTH-1:0] value;
+
+    if (i < 2) begin : g_shift
+      always_ff @(posedge entry_clk) begin
+        value <= valid[i + 1] ? entry[i + 1] : incoming;
+      end
+    end else begin : g_last
+      always_ff @(posedge entry_clk) begin
+        value <= incoming;
+      end
+    end
+
+    assign entry[i] = value;
   end
 
-  always_ff @(posedge tail_clk) begin
-    tail <= incoming;
-  end
+  wire [1:0] count      = {1'b0, valid[0]} + {1'b0, valid[1]} + {1'b0, valid[2]};
+  wire [1:0] count_next = count - {1'b0, take} + {1'b0, push};
 
   always_ff @(posedge clk) begin
     if (!rst_n_int) begin
-      head_valid <= 1'b0;
-      tail_valid <= 1'b0;
+      valid <= '0;
     end else begin
-      head_valid <= head_valid ? (!take || tail_valid || push) : push;
-      tail_valid <= take ? (tail_valid && push) : (tail_valid || (head_valid && push));
+      valid <= {count_next == 2'd3, count_next >= 2'd2, count_next != 2'd0};
     end
   end
 
@@ -85,20 +89,15 @@ module bank_response_fifo
   // Room check
   // ---------------------------------------------------------------------------
 
-  // A read started now pushes two edges later. It needs at most one entry
-  // left after the next edge whatever is taken then. The take of this cycle
-  // arrives late, so it only selects between two early terms.
-  wire [1:0] held       = {1'b0, head_valid} + {1'b0, tail_valid} + {1'b0, push};
-  wire       room_alone = held <= 2'd1;
-  wire       room_taken = held <= 2'd2;
-
-  assign room = room_alone || (take && room_taken);
+  // A read started now pushes two edges later, after the push that stage 3
+  // holds now. Counting no take keeps the check on registers alone.
+  assign room = {1'b0, count} + {2'b0, push} <= 3'd2;
 
   // ---------------------------------------------------------------------------
   // Port
   // ---------------------------------------------------------------------------
 
-  assign rsp_valid = head_valid;
-  assign {rsp_ray, rsp_pop, rsp_entry, rsp_node} = head;
+  assign rsp_valid = valid[0];
+  assign {rsp_ray, rsp_pop, rsp_entry, rsp_node} = entry[0];
 
 endmodule

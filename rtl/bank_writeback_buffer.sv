@@ -62,20 +62,24 @@ module bank_writeback_buffer
   logic [255:0]        data_next [DEPTH];
   logic [DEPTH-1:0]    data_load;
 
+  // The port and the shift each get their own copy of the send flag, so the
+  // port flop drives only the port.
+  logic                sending;
+
   always_comb begin
     automatic int tail  = 0;
     automatic int first = DEPTH;
 
     // shift out the entry sent this cycle
     for (int i = 0; i < DEPTH; i++) begin
-      if (rd_valid && i < DEPTH - 1) begin
+      if (sending && i < DEPTH - 1) begin
         taken_next[i] = taken[i + 1];
         ready_next[i] = ready[i + 1];
         kind_next[i]  = kind[i + 1];
         ray_next[i]   = ray[i + 1];
         addr_next[i]  = addr[i + 1];
         data_next[i]  = data[i + 1];
-      end else if (rd_valid) begin
+      end else if (sending) begin
         taken_next[i] = 1'b0;
         ready_next[i] = 1'b0;
         kind_next[i]  = kind[i];
@@ -90,7 +94,7 @@ module bank_writeback_buffer
         addr_next[i]  = addr[i];
         data_next[i]  = data[i];
       end
-      data_load[i] = rd_valid;
+      data_load[i] = sending;
     end
 
     // data for the oldest waiting entries
@@ -186,11 +190,13 @@ module bank_writeback_buffer
       taken    <= '0;
       ready    <= '0;
       rd_valid <= 1'b0;
+      sending  <= 1'b0;
       credits  <= 2'd2;
     end else begin
       taken    <= taken_next;
       ready    <= ready_next;
       rd_valid <= send;
+      sending  <= send;
       credits  <= credits - {1'b0, send} + {1'b0, rd_credit};
     end
   end

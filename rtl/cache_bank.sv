@@ -108,6 +108,47 @@ module cache_bank
   end
 
   // ===========================================================================
+  // Fill register
+  // ===========================================================================
+
+  // Fill beats are written one cycle after they arrive. The beat then claims
+  // the data macros from a register, which keeps the late fill inputs out of
+  // the pipeline stall.
+  logic             fill_held;
+  logic [SET_W-1:0] fill_held_set;
+  logic [1:0]       fill_held_way;
+  logic [1:0]       fill_held_sector;
+  logic [255:0]     fill_held_data;
+  logic             fill_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_int) begin
+      fill_held <= 1'b0;
+    end else begin
+      fill_held <= fill_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_valid) begin
+      fill_held_set    <= fill_set;
+      fill_held_way    <= fill_way;
+      fill_held_sector <= fill_sector;
+    end
+  end
+
+  clock_gate u_fill_gate (
+    .clk         (clk),
+    .enable      (fill_valid),
+    .test_enable (scan_en),
+    .gated_clk   (fill_clk)
+  );
+
+  always_ff @(posedge fill_clk) begin
+    fill_held_data <= wdata;
+  end
+
+  // ===========================================================================
   // Lookup sources
   // ===========================================================================
 
@@ -382,10 +423,10 @@ module cache_bank
     .dirty_set     (new_valid),
     .dirty_clear   (dirty_drop),
     .reserve       (s1_alloc),
-    .fill          (fill_valid),
-    .fill_set      (fill_set),
-    .fill_way      (fill_way),
-    .fill_sector   (fill_sector),
+    .fill          (fill_held),
+    .fill_set      (fill_held_set),
+    .fill_way      (fill_held_way),
+    .fill_sector   (fill_held_sector),
     .release_way   (release_valid),
     .release_set   (release_set),
     .release_index (release_way)
@@ -498,7 +539,7 @@ module cache_bank
   wire s2_last    = !(s2_victim0 && s2_victim1) && !((s2_victim0 || s2_victim1) && s2_spill);
 
   // A fill beat owns the data macros in its cycle.
-  wire s2_allowed = !fill_valid && (!s2_response || rsp_room);
+  wire s2_allowed = !fill_held && (!s2_response || rsp_room);
   wire s2_access  = s2_pending && s2_allowed;
 
   assign go2           = !s2_pending || (s2_last && s2_allowed);
@@ -562,9 +603,9 @@ module cache_bank
 
   // data macro ports
   wire       access_node = access_victim0 ? 1'b0 : (access_victim1 ? 1'b1 : s2_sector[1]);
-  wire [7:0] data_addr   = fill_valid ? {fill_way, fill_set, fill_sector[1]}
-                                      : {s2_way, s2_set, access_node};
-  wire       data_we     = fill_valid || access_spill;
+  wire [7:0] data_addr   = fill_held ? {fill_held_way, fill_held_set, fill_held_sector[1]}
+                                     : {s2_way, s2_set, access_node};
+  wire       data_we     = fill_held || access_spill;
 
   logic [1:0] access_sectors;
 
@@ -580,11 +621,11 @@ module cache_bank
     end
   end
 
-  wire [1:0] fill_sectors = fill_sector[0] ? 2'b10 : 2'b01;
-  wire [1:0] data_sectors = fill_valid ? fill_sectors : (s2_access ? access_sectors : 2'b00);
+  wire [1:0] fill_sectors = fill_held_sector[0] ? 2'b10 : 2'b01;
+  wire [1:0] data_sectors = fill_held ? fill_sectors : (s2_access ? access_sectors : 2'b00);
   wire [3:0] data_ce      = {{2{data_sectors[1]}}, {2{data_sectors[0]}}};
 
-  wire [255:0] sector_wdata = fill_valid ? wdata : spill_data;
+  wire [255:0] sector_wdata = fill_held ? fill_held_data : spill_data;
 
   logic [3:0]   data_clk;
   logic [127:0] data_rdata [4];
