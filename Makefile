@@ -1,0 +1,150 @@
+# ============================================================================
+# Makefile : node cache build, from RTL to placed layout at every level
+# ============================================================================
+
+include tools/tools.mk
+
+BUILD      := build
+PARTITIONS := cache_bank ray_state
+LEVELS     := $(PARTITIONS) node_cache
+
+# ----------------------------------------------------------------------------
+# Kit views (ASAP7, slow corner)
+# ----------------------------------------------------------------------------
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+TECH_LEF     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS    := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_LIBS    := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+                  $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+
+MACROS_cache_bank := fakeram_32x46 fakeram_256x128
+MACROS_ray_state  := fakeram_256x128 fakeram7_128x64
+
+MACRO_LEFS_cache_bank := $(foreach m,$(MACROS_cache_bank),$(PLATFORM_DIR)/lef/$(m).lef)
+MACRO_LIBS_cache_bank := $(foreach m,$(MACROS_cache_bank),$(LIB_DIR)/$(m).lib)
+MACRO_LEFS_ray_state  := $(foreach m,$(MACROS_ray_state),$(PLATFORM_DIR)/lef/$(m).lef)
+MACRO_LIBS_ray_state  := $(foreach m,$(MACROS_ray_state),$(LIB_DIR)/$(m).lib)
+
+# Synthesis of the top keeps the partitions as black boxes with no timing, so
+# it needs no layout of theirs. Its layout sees them through their views.
+SYNTH_LIBS_cache_bank := $(MACRO_LIBS_cache_bank)
+SYNTH_LIBS_ray_state  := $(MACRO_LIBS_ray_state)
+BLACKBOXES_node_cache := $(PARTITIONS)
+
+CLOCKS_cache_bank := 'clk'
+CLOCKS_ray_state  := 'clk'
+CLOCKS_node_cache := 'clk', 'apb_pclk'
+MACRO_LEFS_node_cache := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views/$(p).lef)
+MACRO_LIBS_node_cache := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views/$(p)_slow.lib)
+
+export PLATFORM_DIR TECH_LEF CELL_LEFS CELL_LIBS
+
+# ----------------------------------------------------------------------------
+# Sources and constraints
+# ----------------------------------------------------------------------------
+RTL_FILES := $(wildcard rtl/*_pkg.sv) \
+             $(filter-out %_pkg.sv rtl/fakeram%,$(sort $(wildcard rtl/*.sv)))
+SDC_DIR   ?= constraints
+SDC_MODE  ?= func
+SDC_HELPER_DIR := /opt/signoff
+
+export SDC_HELPER_DIR
+
+# ----------------------------------------------------------------------------
+# Stages of one level
+# ----------------------------------------------------------------------------
+# $(1) level
+define level_rules
+$(1)_DIR := $(BUILD)/$(1)
+$(1)_ENV  = LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) SDC=$(SDC_DIR)/$(1)_$(SDC_MODE).sdc \
+            MACRO_LEFS="$$(MACRO_LEFS_$(1))" MACRO_LIBS="$$(MACRO_LIBS_$(1))"
+
+$(BUILD)/$(1)/synth/$(1).v: $(RTL_FILES) $(SDC_DIR)/$(1)_$(SDC_MODE).sdc tools/synth.tcl
+	@mkdir -p $(BUILD)/$(1)/synth $(BUILD)/$(1)/logs
+	$$($(1)_ENV) MACRO_LIBS="$$(SYNTH_LIBS_$(1))" SYNTH_DIR=$(BUILD)/$(1)/synth \
+	    BLACKBOXES="$$(BLACKBOXES_$(1))" RTL_FILES="$(RTL_FILES)" $$(SYNTH_RUN) > $(BUILD)/$(1)/logs/synth.log 2>&1 \
+	    || { tail -30 $(BUILD)/$(1)/logs/synth.log; false; }
+	@grep -E '^(cells|registers|area|worst slack)' $(BUILD)/$(1)/logs/synth.log
+
+$(1)_STAGE = flow/load.tcl flow/procs.tcl flow/settings_$(1).tcl $(SDC_DIR)/$(1)_$(SDC_MODE).sdc
+
+$(BUILD)/$(1)/1_floorplan.odb: $(BUILD)/$(1)/synth/$(1).v $$($(1)_STAGE) flow/floorplan.tcl \
+        flow/macros_$(1).tcl flow/pins_$(1).tcl flow/scan_swap.tcl $$(wildcard flow/pdn*.tcl) \
+        $$(MACRO_LEFS_$(1))
+	$$(call run_stage,$(1),floorplan,NETLIST=$(BUILD)/$(1)/synth/$(1).v)
+
+$(BUILD)/$(1)/2_gpl.odb: $(BUILD)/$(1)/1_floorplan.odb $$($(1)_STAGE) flow/global_place.tcl \
+        flow/scan_stitch.tcl
+	$$(call run_stage,$(1),global_place,)
+
+$(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/2_gpl.odb $$($(1)_STAGE) flow/place.tcl
+	$$(call run_stage,$(1),place,)
+
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/3_place.odb $$($(1)_STAGE) flow/views.tcl
+	$$(call run_stage,$(1),views,)
+
+synth-$(1):     $(BUILD)/$(1)/synth/$(1).v
+floorplan-$(1): $(BUILD)/$(1)/1_floorplan.odb
+gpl-$(1):       $(BUILD)/$(1)/2_gpl.odb
+place-$(1):     $(BUILD)/$(1)/3_place.odb
+views-$(1):     $(BUILD)/$(1)/views/$(1).lef
+
+eq-$(1): $(BUILD)/$(1)/2_gpl.odb
+	$$($(1)_ENV) $$(call EQUIV_ENV,$(1)) $$(EQUIV_RUN) $(1) $(BUILD)/$(1)/2_gpl.v
+
+eq-place-$(1): $(BUILD)/$(1)/3_place.odb
+	$$($(1)_ENV) $$(call EQUIV_ENV,$(1)) $$(EQUIV_RUN) $(1) $(BUILD)/$(1)/3_place.v
+
+early-$(1): $(BUILD)/$(1)/synth/$(1).v
+	$$(call SIGNOFF_EARLY,$(1),$$(or $$(wildcard $(BUILD)/$(1)/3_place.def),$$(wildcard $(BUILD)/$(1)/2_gpl.def),$(BUILD)/$(1)/synth/$(1).v))
+
+picture-$(1):
+	$$($(1)_ENV) PICTURE_DEF=$$(lastword $$(wildcard $(BUILD)/$(1)/*.def)) \
+	    PICTURE_PNG=$(BUILD)/$(1)/reports/layout.png PICTURE_RESOLUTION=0.15 \
+	    QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(BUILD)/$(1)/logs/picture.log 2>&1
+
+clean-$(1):
+	rm -rf $(BUILD)/$(1)
+
+.PHONY: synth-$(1) floorplan-$(1) gpl-$(1) place-$(1) views-$(1) eq-$(1) eq-place-$(1) early-$(1) \
+        picture-$(1) clean-$(1)
+endef
+
+# $(1) level
+EQUIV_ENV = MACRO_LIBS="$(SYNTH_LIBS_$(1))" BLACKBOXES="$(BLACKBOXES_$(1))" RTL_FILES="$(RTL_FILES)" \
+            BUILD_DIR=$(BUILD) SYNTH_DIR=$(BUILD)/$(1)/synth CLOCKS="$(CLOCKS_$(1))"
+
+# $(1) level, $(2) stage script, $(3) extra environment
+define run_stage
+	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+	$($(1)_ENV) $(3) $(PNR_RUN) -log $(BUILD)/$(1)/logs/$(2).log flow/$(2).tcl > /dev/null 2>&1 \
+	    || { tail -30 $(BUILD)/$(1)/logs/$(2).log; false; }
+	$(PNR_CHECK) $(BUILD)/$(1)/logs/$(2).log
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# The top's own synthesis and floorplan wait for the partitions' views.
+$(BUILD)/node_cache/1_floorplan.odb: $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views/$(p).lef)
+
+# ----------------------------------------------------------------------------
+# Whole levels
+# ----------------------------------------------------------------------------
+synth: $(foreach level,$(LEVELS),synth-$(level))
+place: $(foreach level,$(LEVELS),place-$(level))
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+ci:
+	$(SIGNOFF) run signoff/node_cache.toml --only lock,design,bench
+	$(MAKE) gpl-cache_bank
+	$(MAKE) eq-cache_bank
+	$(MAKE) -j3 early-cache_bank early-ray_state early-node_cache
+	python3 scripts/check_floorplan.py
+
+model:
+	$(MAKE) -C model
+
+.PHONY: synth place ci model

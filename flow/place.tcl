@@ -1,0 +1,43 @@
+# ============================================================================
+# place.tcl : repair, legal placement and setup repair at the slow corner
+# ============================================================================
+
+set checkpoint 2_gpl
+source flow/load.tcl
+
+# ----------------------------------------------------------------------------
+# Electrical repair
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+repair_design
+detailed_placement
+improve_placement
+
+# ----------------------------------------------------------------------------
+# Setup repair
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Checks and reports
+# ----------------------------------------------------------------------------
+check_macros
+check_supplies
+check_constraints
+
+estimate_parasitics -placement
+set reports $out_dir/reports
+report_worst_slack -max
+report_tns
+report_design_area
+report_checks -path_delay max -group_path_count 20 -format end > $reports/place_endpoints.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $reports/place_paths.rpt
+report_failing_paths -format tsv -file $reports/place_failing.tsv
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
+
+write_db      $out_dir/3_place.odb
+write_def     $out_dir/3_place.def
+write_verilog $out_dir/3_place.v
