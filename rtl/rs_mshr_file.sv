@@ -128,10 +128,15 @@ module rs_mshr_file
   assign miss_sectors   = miss_is_refill ? (4'b0001 << miss_addr[1:0])
                                          : (miss_addr[1] ? 4'b1100 : 4'b0011);
 
+  logic [ENTRIES-1:0] complete;
+
+  // An entry whose last sector is written this cycle counts as done, so
+  // that a join cannot change the list that the walker takes at this edge.
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      live_match[i] = ((state[i] == ST_ALLOC) || (state[i] == ST_OPEN)) && (line[i] == miss_line);
-      done_match[i] = (state[i] == ST_DONE) && (line[i] == miss_line);
+      live_match[i] = ((state[i] == ST_ALLOC) || ((state[i] == ST_OPEN) && !complete[i]))
+                      && (line[i] == miss_line);
+      done_match[i] = ((state[i] == ST_DONE) || complete[i]) && (line[i] == miss_line);
       free_vec[i]   = (state[i] == ST_FREE);
       fail_vec[i]   = (state[i] == ST_FAIL);
       done_vec[i]   = (state[i] == ST_DONE);
@@ -245,31 +250,52 @@ module rs_mshr_file
   assign retry_group_high = fail_line[4:0];
 
   // ==========================================================================
-  // Walker load
+  // Fill notice
   // ==========================================================================
 
-  logic [MSHR_W-1:0]  load_ptr;
-  logic [ENTRIES-1:0] done_above;
-  logic [ENTRIES-1:0] load_onehot;
-  logic               load_found_above;
+  // The notice is registered, decoded, at F+1. The completion test and the
+  // walker load then take the cycle up to F+2.
+  logic [ENTRIES-1:0] fill_hit;
+  logic [3:0]         fill_bit;
 
-  always_comb begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      done_above[i] = done_vec[i] && (MSHR_W'(i) > load_ptr);
+  always_ff @(posedge clk) begin
+    if (!rst_n_int) begin
+      fill_hit <= '0;
+    end else begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        fill_hit[i] <= fill_valid && (fill_mshr == MSHR_W'(i));
+      end
     end
   end
 
-  assign load_found_above = |done_above;
-  assign load_onehot      = load_found_above ? (done_above & (~done_above + ENTRIES'(1)))
-                                             : (done_vec & (~done_vec + ENTRIES'(1)));
+  always_ff @(posedge clk) begin
+    fill_bit <= 4'b0001 << fill_sector;
+  end
 
-  assign done_any   = |done_vec;
-  assign load_valid = done_any;
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      complete[i] = fill_hit[i] && (state[i] == ST_OPEN)
+                    && ((requested[i] & ~received[i] & ~fill_bit) == 4'b0000);
+    end
+  end
 
-  logic              load_fire;
-  logic [MSHR_W-1:0] load_index;
+  // ==========================================================================
+  // Walker load
+  // ==========================================================================
 
-  assign load_fire = done_any & load_ready;
+  // The candidate register names one done entry whenever any is done. An
+  // entry that completes while no other waits goes to the walker directly.
+  logic [ENTRIES-1:0] cand;
+  logic               cand_valid;
+  logic               complete_any;
+  logic [ENTRIES-1:0] load_onehot;
+  logic               load_fire;
+
+  assign complete_any = |complete;
+  assign load_onehot  = cand_valid ? cand : complete;
+  assign load_valid   = cand_valid | complete_any;
+  assign done_any     = load_valid;
+  assign load_fire    = load_valid & load_ready;
 
   always_comb begin
     load_head   = '0;
@@ -278,7 +304,6 @@ module rs_mshr_file
     load_refill = '0;
     load_line   = '0;
     load_way    = '0;
-    load_index  = '0;
     for (int i = 0; i < ENTRIES; i++) begin
       load_head   = load_head   | ({RAY_W{load_onehot[i]}} & head[i]);
       load_tail   = load_tail   | ({RAY_W{load_onehot[i]}} & tail[i]);
@@ -286,15 +311,32 @@ module rs_mshr_file
       load_refill = load_refill | ({4{load_onehot[i]}} & refill[i]);
       load_line   = load_line   | ({LINE_W{load_onehot[i]}} & line[i]);
       load_way    = load_way    | ({2{load_onehot[i]}} & way[i]);
-      load_index  = load_index  | ({MSHR_W{load_onehot[i]}} & MSHR_W'(i));
     end
   end
 
+  // Next candidate in round-robin order after the one that is loaded
+  logic [ENTRIES-1:0] wait_vec;
+  logic [ENTRIES-1:0] wait_above;
+  logic [ENTRIES-1:0] wait_pick;
+
+  assign wait_vec   = (done_vec & ~cand) | complete;
+  assign wait_above = wait_vec & ~((cand - ENTRIES'(1)) | cand);
+  assign wait_pick  = (|wait_above) ? (wait_above & (~wait_above + ENTRIES'(1)))
+                                    : (wait_vec & (~wait_vec + ENTRIES'(1)));
+
   always_ff @(posedge clk) begin
     if (!rst_n_int) begin
-      load_ptr <= '0;
-    end else if (load_fire) begin
-      load_ptr <= load_index;
+      cand_valid <= 1'b0;
+      cand       <= '0;
+    end else if (!load_fire) begin
+      cand_valid <= load_valid;
+      cand       <= load_onehot;
+    end else if (cand_valid) begin
+      cand_valid <= |wait_vec;
+      cand       <= wait_pick;
+    end else begin
+      cand_valid <= 1'b0;
+      cand       <= '0;
     end
   end
 
@@ -391,7 +433,36 @@ module rs_mshr_file
     end
   end
 
-  assign read_load = read_found & (!l2rd_valid | l2rd_ready);
+  // A read is chosen whenever the skid register is empty, so that the late
+  // l2rd_ready only steers the output register and the skid.
+  logic              skid_valid;
+  logic [MSHR_W-1:0] skid_mshr;
+  logic [LINE_W-1:0] skid_addr;
+  logic [3:0]        skid_mask;
+  logic [1:0]        skid_way;
+  logic              out_free;
+
+  assign read_load = read_found & !skid_valid;
+  assign out_free  = !l2rd_valid | l2rd_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_int) begin
+      skid_valid <= 1'b0;
+    end else if (out_free) begin
+      skid_valid <= 1'b0;
+    end else if (read_load) begin
+      skid_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!out_free && read_load) begin
+      skid_mshr <= read_index;
+      skid_addr <= read_line;
+      skid_mask <= read_mask;
+      skid_way  <= read_way;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n_int) begin
@@ -399,18 +470,24 @@ module rs_mshr_file
       l2rd_mshr  <= '0;
       l2rd_mask  <= '0;
       l2rd_way   <= '0;
-    end else if (read_load) begin
-      l2rd_valid <= 1'b1;
-      l2rd_mshr  <= read_index;
-      l2rd_mask  <= read_mask;
-      l2rd_way   <= read_way;
-    end else if (l2rd_ready) begin
-      l2rd_valid <= 1'b0;
+    end else if (out_free) begin
+      l2rd_valid <= skid_valid | read_load;
+      if (skid_valid) begin
+        l2rd_mshr <= skid_mshr;
+        l2rd_mask <= skid_mask;
+        l2rd_way  <= skid_way;
+      end else if (read_load) begin
+        l2rd_mshr <= read_index;
+        l2rd_mask <= read_mask;
+        l2rd_way  <= read_way;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (read_load) begin
+    if (out_free && skid_valid) begin
+      l2rd_addr <= skid_addr;
+    end else if (out_free && read_load) begin
       l2rd_addr <= read_line;
     end
   end
@@ -432,7 +509,7 @@ module rs_mshr_file
     for (int i = 0; i < ENTRIES; i++) begin
       alloc_sel[i] = act_alloc & free_onehot[i];
       join_add[i]  = (act_join & live_match[i]) ? miss_sectors : 4'b0000;
-      fill_add[i]  = (fill_valid && fill_mshr == MSHR_W'(i)) ? (4'b0001 << fill_sector) : 4'b0000;
+      fill_add[i]  = fill_hit[i] ? fill_bit : 4'b0000;
       req_next[i]  = requested[i] | join_add[i];
       rcv_next[i]  = received[i] | fill_add[i];
       ack_hit[i]     = 1'b0;
@@ -466,12 +543,12 @@ module rs_mshr_file
             end
           end
           ST_OPEN: begin
-            if ((req_next[i] & ~rcv_next[i]) == 4'b0000) begin
-              state[i] <= ST_DONE;
+            if (complete[i]) begin
+              state[i] <= (load_fire && !cand_valid) ? ST_FREE : ST_DONE;
             end
           end
           ST_DONE: begin
-            if (load_fire && load_onehot[i]) begin
+            if (load_fire && cand[i]) begin
               state[i] <= ST_FREE;
             end
           end

@@ -57,6 +57,37 @@ module rs_stack_unit
   assign rst_n_int = rst_n | scan_mode;
 
   // ==========================================================================
+  // Refill input register
+  // ==========================================================================
+
+  // Refill data is written into the macros a cycle after it arrives, so the
+  // port does not reach the macro enables. The ray stays busy until then.
+  logic             refill_held;
+  logic [RAY_W-1:0] refill_held_ray;
+  logic [255:0]     refill_held_data;
+  logic             refill_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_int) begin
+      refill_held <= 1'b0;
+    end else begin
+      refill_held <= refill_valid;
+    end
+  end
+
+  clock_gate u_refill_gate (
+    .clk         (clk),
+    .enable      (refill_valid),
+    .test_enable (scan_en),
+    .gated_clk   (refill_clk)
+  );
+
+  always_ff @(posedge refill_clk) begin
+    refill_held_ray  <= refill_ray;
+    refill_held_data <= refill_data;
+  end
+
+  // ==========================================================================
   // Stack queue
   // ==========================================================================
 
@@ -239,14 +270,14 @@ module rs_stack_unit
           a_half  = push_slot[0];
           a_read0 = !push_slot[1];
           a_read1 = push_slot[1];
-          a_ok    = !refill_valid;
+          a_ok    = !refill_held;
           a_count = sel_count + 4'd1;
         end else if (sel_depth != 5'd16) begin
           // The new top lands in slot 0 of the group being spilled
           a_kind  = OP_KIND_SPILL;
           a_read0 = 1'b1;
           a_read1 = 1'b1;
-          a_ok    = !refill_valid & (spill_state == SP_IDLE) & !out_valid;
+          a_ok    = !refill_held & (spill_state == SP_IDLE) & !out_valid;
           a_count = 4'd5;
           a_base  = !sel_base;
           a_depth = sel_depth + 5'd1;
@@ -263,7 +294,7 @@ module rs_stack_unit
           a_half   = pop_slot[0];
           a_read0  = !pop_slot[1];
           a_read1  = pop_slot[1];
-          a_ok     = !refill_valid & !out_valid;
+          a_ok     = !refill_held & !out_valid;
           a_count  = sel_count - 4'd1;
           a_refill = (sel_count == 4'd1) & (sel_depth != 5'd0);
           a_busy   = a_refill;
@@ -291,8 +322,8 @@ module rs_stack_unit
   logic commit;
 
   assign data_stage = (seq == SQ_DATA);
-  assign data_abort = data_stage & ((op_kind == OP_KIND_PUSH) | (op_kind == OP_KIND_SPILL)) & refill_valid;
-  assign data_write = data_stage & ((op_kind == OP_KIND_PUSH) | (op_kind == OP_KIND_SPILL)) & !refill_valid;
+  assign data_abort = data_stage & ((op_kind == OP_KIND_PUSH) | (op_kind == OP_KIND_SPILL)) & refill_held;
+  assign data_write = data_stage & ((op_kind == OP_KIND_PUSH) | (op_kind == OP_KIND_SPILL)) & !refill_held;
   assign commit     = data_stage & !data_abort;
   assign q_pop      = commit;
 
@@ -360,20 +391,20 @@ module rs_stack_unit
 
   assign rd_op       = op_macro ? rd1 : rd0;
   assign merged      = op_half ? {head_entry, rd_op[63:0]} : {rd_op[127:64], head_entry};
-  assign refill_word = {refill_ray, base[refill_ray]};
+  assign refill_word = {refill_held_ray, base[refill_held_ray]};
 
   // Refill data has no back-pressure, so it takes both macros in the cycle
   // it arrives and the sequencer waits or repeats its own access.
   always_comb begin
-    if (refill_valid) begin
+    if (refill_held) begin
       ce0   = 1'b1;
       ce1   = 1'b1;
       we0   = 1'b1;
       we1   = 1'b1;
       addr0 = refill_word;
       addr1 = refill_word;
-      wd0   = refill_data[127:0];
-      wd1   = refill_data[255:128];
+      wd0   = refill_held_data[127:0];
+      wd1   = refill_held_data[255:128];
     end else begin
       ce0   = (start & a_read0) | (data_write & !op_macro);
       ce1   = (start & a_read1) | (data_write & op_macro);
@@ -441,7 +472,7 @@ module rs_stack_unit
           depth[r] <= op_depth;
           busy[r]  <= op_busy;
         end
-        if (refill_valid && refill_ray == RAY_W'(r)) begin
+        if (refill_held && refill_held_ray == RAY_W'(r)) begin
           count[r] <= 4'd4;
           busy[r]  <= 1'b0;
         end

@@ -75,6 +75,7 @@ module rs_walker
   logic              stale;
   logic [RAY_W-1:0]  cur;
   logic [RAY_W-1:0]  tail;
+  logic              at_tail;
   logic              list_empty;
   logic [3:0]        refill;
   logic [LINE_W-1:0] line;
@@ -113,7 +114,7 @@ module rs_walker
   end
 
   assign refill_last = ((refill & ~refill_clear) == 4'b0000);
-  assign last        = in_refill ? (refill_last & list_empty) : (cur == tail);
+  assign last        = in_refill ? (refill_last & list_empty) : at_tail;
   assign go          = active & !stale & !record_stolen & bank_ready[line[1:0]];
   assign finishing   = go & last;
   assign load_ready  = (!active | finishing) & !record_stolen;
@@ -153,6 +154,15 @@ module rs_walker
       end else if (go && !in_refill) begin
         cur <= next_sel;
       end
+    end
+  end
+
+  // End test for the next pointer, a cycle ahead of its use
+  always_ff @(posedge clk) begin
+    if (load_fire) begin
+      at_tail <= (load_head == load_tail);
+    end else if (go && !in_refill) begin
+      at_tail <= (next_sel == tail);
     end
   end
 
