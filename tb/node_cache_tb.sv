@@ -1,0 +1,1278 @@
+// ============================================================================
+// node_cache_tb.sv : self-checking testbench of the node cache
+// ============================================================================
+
+module node_cache_tb;
+  import node_cache_tb_pkg::*;
+
+  // --------------------------------------------------------------------------
+  // Clocks, resets and run settings
+  // --------------------------------------------------------------------------
+
+  real         period_ns     = 1.067;
+  real         apb_period_ns = 10.0;
+  logic        clk           = 0;
+  logic        apb_pclk      = 0;
+  logic        rst_n         = 0;
+  logic        apb_preset_n  = 0;
+  int unsigned cycle         = 0;
+  string       test_name     = "workload";
+  int unsigned seed          = 1;
+  int unsigned watchdog_cycles = 60000;
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    seed_random(seed);
+    u_driver.quarter_ns  = period_ns / 4.0;
+    u_checker.quarter_ns = period_ns / 4.0;
+    u_l2.quarter_ns      = period_ns / 4.0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // APB clock starts off the core clock's grid
+  initial begin
+    #3.3;
+    forever #(apb_period_ns / 2.0) apb_pclk = ~apb_pclk;
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // --------------------------------------------------------------------------
+  // Design
+  // --------------------------------------------------------------------------
+
+  logic         trv0_valid, trv0_ready, trv1_valid, trv1_ready;
+  logic [6:0]   trv0_ray, trv1_ray;
+  logic [1:0]   trv0_op, trv1_op;
+  logic [63:0]  trv0_data, trv1_data;
+  logic         rsp0_valid, rsp1_valid, rsp0_pop, rsp1_pop, rsp0_empty, rsp1_empty;
+  logic [6:0]   rsp0_ray, rsp1_ray;
+  logic [511:0] rsp0_node, rsp1_node;
+  logic [63:0]  rsp0_entry, rsp1_entry;
+  logic         rsp0_credit, rsp1_credit;
+  logic         l2req_valid, l2req_ready, l2req_write, l2req_credit;
+  logic [46:0]  l2req_addr;
+  logic [3:0]   l2req_mask;
+  logic [5:0]   l2req_id;
+  logic [255:0] l2req_data;
+  logic         l2fill_valid, l2fill_ready;
+  logic [5:0]   l2fill_id;
+  logic [1:0]   l2fill_sector;
+  logic [255:0] l2fill_data;
+  logic         apb_psel, apb_penable, apb_pwrite, apb_pready, apb_pslverr;
+  logic [11:0]  apb_paddr;
+  logic [31:0]  apb_pwdata, apb_prdata;
+  logic [24:0]  scan_out;
+
+  node_cache dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .trv0_valid    (trv0_valid),
+    .trv0_ready    (trv0_ready),
+    .trv0_ray      (trv0_ray),
+    .trv0_op       (trv0_op),
+    .trv0_data     (trv0_data),
+    .trv1_valid    (trv1_valid),
+    .trv1_ready    (trv1_ready),
+    .trv1_ray      (trv1_ray),
+    .trv1_op       (trv1_op),
+    .trv1_data     (trv1_data),
+    .rsp0_valid    (rsp0_valid),
+    .rsp0_ray      (rsp0_ray),
+    .rsp0_pop      (rsp0_pop),
+    .rsp0_empty    (rsp0_empty),
+    .rsp0_node     (rsp0_node),
+    .rsp0_entry    (rsp0_entry),
+    .rsp0_credit   (rsp0_credit),
+    .rsp1_valid    (rsp1_valid),
+    .rsp1_ray      (rsp1_ray),
+    .rsp1_pop      (rsp1_pop),
+    .rsp1_empty    (rsp1_empty),
+    .rsp1_node     (rsp1_node),
+    .rsp1_entry    (rsp1_entry),
+    .rsp1_credit   (rsp1_credit),
+    .l2req_valid   (l2req_valid),
+    .l2req_ready   (l2req_ready),
+    .l2req_write   (l2req_write),
+    .l2req_addr    (l2req_addr),
+    .l2req_mask    (l2req_mask),
+    .l2req_id      (l2req_id),
+    .l2req_data    (l2req_data),
+    .l2req_credit  (l2req_credit),
+    .l2fill_valid  (l2fill_valid),
+    .l2fill_ready  (l2fill_ready),
+    .l2fill_id     (l2fill_id),
+    .l2fill_sector (l2fill_sector),
+    .l2fill_data   (l2fill_data),
+    .apb_pclk      (apb_pclk),
+    .apb_preset_n  (apb_preset_n),
+    .apb_psel      (apb_psel),
+    .apb_penable   (apb_penable),
+    .apb_pwrite    (apb_pwrite),
+    .apb_paddr     (apb_paddr),
+    .apb_pwdata    (apb_pwdata),
+    .apb_prdata    (apb_prdata),
+    .apb_pready    (apb_pready),
+    .apb_pslverr   (apb_pslverr),
+    .scan_en       (1'b0),
+    .scan_mode     (1'b0),
+    .scan_in       (25'd0),
+    .scan_out      (scan_out)
+  );
+
+  // --------------------------------------------------------------------------
+  // Bench units
+  // --------------------------------------------------------------------------
+
+  traversal_driver u_driver (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .trv0_valid (trv0_valid),
+    .trv0_ready (trv0_ready),
+    .trv0_ray   (trv0_ray),
+    .trv0_op    (trv0_op),
+    .trv0_data  (trv0_data),
+    .trv1_valid (trv1_valid),
+    .trv1_ready (trv1_ready),
+    .trv1_ray   (trv1_ray),
+    .trv1_op    (trv1_op),
+    .trv1_data  (trv1_data)
+  );
+
+  response_checker u_checker (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .cycle       (cycle),
+    .trv0_valid  (trv0_valid),
+    .trv0_ready  (trv0_ready),
+    .trv0_ray    (trv0_ray),
+    .trv0_op     (trv0_op),
+    .trv0_data   (trv0_data),
+    .trv1_valid  (trv1_valid),
+    .trv1_ready  (trv1_ready),
+    .trv1_ray    (trv1_ray),
+    .trv1_op     (trv1_op),
+    .trv1_data   (trv1_data),
+    .rsp0_valid  (rsp0_valid),
+    .rsp0_ray    (rsp0_ray),
+    .rsp0_pop    (rsp0_pop),
+    .rsp0_empty  (rsp0_empty),
+    .rsp0_node   (rsp0_node),
+    .rsp0_entry  (rsp0_entry),
+    .rsp0_credit (rsp0_credit),
+    .rsp1_valid  (rsp1_valid),
+    .rsp1_ray    (rsp1_ray),
+    .rsp1_pop    (rsp1_pop),
+    .rsp1_empty  (rsp1_empty),
+    .rsp1_node   (rsp1_node),
+    .rsp1_entry  (rsp1_entry),
+    .rsp1_credit (rsp1_credit)
+  );
+
+  l2_model u_l2 (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .cycle         (cycle),
+    .l2req_valid   (l2req_valid),
+    .l2req_ready   (l2req_ready),
+    .l2req_write   (l2req_write),
+    .l2req_addr    (l2req_addr),
+    .l2req_mask    (l2req_mask),
+    .l2req_id      (l2req_id),
+    .l2req_data    (l2req_data),
+    .l2req_credit  (l2req_credit),
+    .l2fill_valid  (l2fill_valid),
+    .l2fill_ready  (l2fill_ready),
+    .l2fill_id     (l2fill_id),
+    .l2fill_sector (l2fill_sector),
+    .l2fill_data   (l2fill_data)
+  );
+
+  apb_driver u_apb (
+    .apb_pclk     (apb_pclk),
+    .apb_preset_n (apb_preset_n),
+    .apb_psel     (apb_psel),
+    .apb_penable  (apb_penable),
+    .apb_pwrite   (apb_pwrite),
+    .apb_paddr    (apb_paddr),
+    .apb_pwdata   (apb_pwdata),
+    .apb_prdata   (apb_prdata),
+    .apb_pready   (apb_pready),
+    .apb_pslverr  (apb_pslverr)
+  );
+
+  // --------------------------------------------------------------------------
+  // Port assertions
+  // --------------------------------------------------------------------------
+
+  logic checks_on;
+  assign checks_on = u_checker.checking;
+
+  a_empty_is_pop0: assert property (@(posedge clk) disable iff (!checks_on)
+    rsp0_valid && rsp0_empty |-> rsp0_pop);
+  a_empty_is_pop1: assert property (@(posedge clk) disable iff (!checks_on)
+    rsp1_valid && rsp1_empty |-> rsp1_pop);
+  a_write_form: assert property (@(posedge clk) disable iff (!checks_on)
+    l2req_valid && l2req_write |-> l2req_mask == 4'd0 && l2req_id == 6'd0);
+  a_read_form: assert property (@(posedge clk) disable iff (!checks_on)
+    l2req_valid && !l2req_write |-> l2req_mask != 4'd0 && l2req_addr[1:0] == 2'd0);
+
+  // --------------------------------------------------------------------------
+  // Request helpers
+  // --------------------------------------------------------------------------
+
+  // a FETCH or POP is queued or outstanding
+  bit busy [RAYS];
+
+  task automatic tick();
+    @(negedge clk);
+    #(period_ns / 4.0);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) tick();
+  endtask
+
+  function automatic void send(int ray, logic [1:0] op, logic [63:0] data = 64'd0,
+                               logic [1:0] port = PORT_ANY);
+    request_t request;
+    request.ray  = 7'(ray);
+    request.op   = op;
+    request.data = data;
+    request.port = port;
+    if (op == OP_FETCH || op == OP_POP) begin
+      if (busy[ray])
+        report_error($sformatf("bench: ray %0d given a second FETCH or POP", ray));
+      busy[ray] = 1;
+    end
+    u_driver.send(request);
+  endfunction
+
+  function automatic logic [63:0] make_entry(logic [51:0] address);
+    return {12'(random32()), address[51:6], 6'(random32())};
+  endfunction
+
+  function automatic int busy_count();
+    int total;
+    total = 0;
+    for (int ray = 0; ray < RAYS; ray++)
+      total += int'(busy[ray]);
+    return total;
+  endfunction
+
+  // A hang ends the run: later steps would only repeat it.
+  task automatic hang(string message);
+    int listed;
+    report_error(message);
+    $display("hang: edge %0d, ready %b, %0d requests queued, %0d fill beats pending, response credits in use %0d and %0d, L2 credits %0d",
+             cycle, trv0_ready, u_driver.backlog(), u_l2.pending_beats(), u_checker.in_use[0],
+             u_checker.in_use[1], u_l2.credits);
+    listed = 0;
+    for (int ray = 0; ray < RAYS && listed < 8; ray++)
+      if (u_checker.waiting[ray]) begin
+        $display("hang: ray %0d %s of %h accepted at edge %0d", ray,
+                 u_checker.waiting_op[ray] == OP_POP ? "POP" : "FETCH",
+                 u_checker.waiting_node[ray], u_checker.waiting_edge[ray]);
+        listed++;
+      end
+    finish();
+  endtask
+
+  task automatic wait_ray(int ray, int limit = 3000);
+    int waited;
+    waited = 0;
+    while (busy[ray] && waited < limit) begin
+      tick();
+      waited++;
+    end
+    if (busy[ray])
+      hang($sformatf("ray %0d got no response within %0d cycles", ray, limit));
+  endtask
+
+  task automatic wait_all(int limit = 20000);
+    int waited;
+    waited = 0;
+    while ((busy_count() != 0 || u_driver.backlog() != 0) && waited < limit) begin
+      tick();
+      waited++;
+    end
+    if (busy_count() != 0 || u_driver.backlog() != 0)
+      hang($sformatf("%0d rays still waiting and %0d requests unsent after %0d cycles",
+                     busy_count(), u_driver.backlog(), limit));
+  endtask
+
+  task automatic fetch_wait(int ray, logic [51:0] address, logic [1:0] port = PORT_ANY);
+    send(ray, OP_FETCH, {12'd0, address}, port);
+    wait_ray(ray);
+  endtask
+
+  task automatic pop_wait(int ray, logic [1:0] port = PORT_ANY);
+    send(ray, OP_POP, 64'd0, port);
+    wait_ray(ray);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Traffic agents
+  // --------------------------------------------------------------------------
+
+  localparam int MODE_IDLE     = 0;
+  localparam int MODE_WORKLOAD = 1;
+  localparam int MODE_RANDOM   = 2;
+  localparam int MODE_POP_ALL  = 3;
+
+  int traffic_mode = MODE_IDLE;
+
+  // workload: synthetic BVH, a shared top tree of nine levels in heap order
+  // and eight primitive nodes under each of its leaves
+  localparam int TREE_LEVELS  = 9;
+  localparam int TREE_NODES   = (1 << TREE_LEVELS) - 1;
+  localparam int TREE_LEAF0   = (1 << (TREE_LEVELS - 1)) - 1;
+  localparam int PUSH_PERCENT = 4;
+
+  int work_node    [RAYS];
+  bit work_prim    [RAYS];
+  int work_stack   [RAYS][64];
+  int work_depth   [RAYS];
+
+  function automatic logic [51:0] tree_address(int node);
+    return TREE_BASE + 52'(node) * 52'd64;
+  endfunction
+
+  function automatic int tree_level(int node);
+    int level;
+    level = 0;
+    while (node >= (1 << (level + 1)) - 1)
+      level++;
+    return level;
+  endfunction
+
+  function automatic void workload_step(int ray);
+    int node;
+    int child;
+    if (work_prim[ray]) begin
+      work_prim[ray] = 0;
+      if (work_depth[ray] > 0) begin
+        work_depth[ray]--;
+        work_node[ray] = work_stack[ray][work_depth[ray]];
+        send(ray, OP_POP);
+      end else begin
+        work_node[ray] = 0;
+        send(ray, OP_FETCH, {12'd0, tree_address(0)});
+      end
+      return;
+    end
+    node = work_node[ray];
+    if (tree_level(node) < TREE_LEVELS - 1) begin
+      child = 2 * node + 1 + random_below(2);
+      if (random_percent(PUSH_PERCENT) && work_depth[ray] < 64) begin
+        int sibling;
+        sibling = (child & 1) ? child + 1 : child - 1;
+        work_stack[ray][work_depth[ray]] = sibling;
+        work_depth[ray]++;
+        send(ray, OP_PUSH, make_entry(tree_address(sibling)));
+      end
+      work_node[ray] = child;
+      send(ray, OP_FETCH, {12'd0, tree_address(child)});
+    end else begin
+      work_prim[ray] = 1;
+      send(ray, OP_FETCH, {12'd0, PRIM_BASE + 52'((node - TREE_LEAF0) * 8 + random_below(8)) * 52'd64});
+    end
+  endfunction
+
+  // random traffic: fetches over a hot set and a large cold region, and
+  // stack runs deep enough to spill
+  bit random_agent  [RAYS];
+  bit stack_enabled = 1;
+  int random_size   [RAYS];
+  int random_target [RAYS];
+  int random_cold_percent = 40;
+
+  function automatic logic [51:0] random_node();
+    if (random_percent(random_cold_percent))
+      return RANDOM_BASE + 52'(random_below(8192)) * 52'd64;
+    return TREE_BASE + 52'(random_below(256)) * 52'd64;
+  endfunction
+
+  function automatic void random_step(int ray);
+    int choice;
+    if (!random_agent[ray])
+      return;
+    if (random_percent(5))
+      random_target[ray] = random_below(36);
+    choice = random_below(100);
+    if (stack_enabled && choice < 25 && random_size[ray] < random_target[ray]) begin
+      repeat (1 + random_below(3)) begin
+        send(ray, OP_PUSH, make_entry(random_node()));
+        random_size[ray]++;
+      end
+      send(ray, OP_FETCH, {12'd0, random_node()});
+    end else if (stack_enabled && choice < 45 && random_size[ray] > 0) begin
+      random_size[ray]--;
+      send(ray, OP_POP);
+    end else if (stack_enabled && choice == 45) begin
+      random_size[ray] = 0;
+      send(ray, OP_RELEASE);
+      send(ray, OP_FETCH, {12'd0, random_node()});
+    end else begin
+      send(ray, OP_FETCH, {12'd0, random_node()});
+    end
+  endfunction
+
+  function automatic void start_random(int first, int last);
+    for (int ray = first; ray <= last; ray++) begin
+      random_agent[ray] = 1;
+      if (!busy[ray])
+        random_step(ray);
+    end
+  endfunction
+
+  // completions steer the agents
+  always begin
+    completion_t done;
+    tick();
+    while (completions.size() != 0) begin
+      done = completions.pop_front();
+      busy[done.ray] = 0;
+      case (traffic_mode)
+        MODE_WORKLOAD: workload_step(done.ray);
+        MODE_RANDOM:   random_step(done.ray);
+        MODE_POP_ALL:  if (!done.empty) send(done.ray, OP_POP);
+        default: ;
+      endcase
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Resets
+  // --------------------------------------------------------------------------
+
+  function automatic void clear_requests();
+    u_driver.flush();
+    completions.delete();
+    for (int ray = 0; ray < RAYS; ray++) begin
+      busy[ray] = 0;
+      random_size[ray] = 0;
+    end
+  endfunction
+
+  task automatic wait_ready(int limit = 400);
+    int waited;
+    waited = 0;
+    while (!trv0_ready && waited < limit) begin
+      tick();
+      waited++;
+    end
+    if (!trv0_ready)
+      report_error($sformatf("traversal ready still low %0d cycles after reset", limit));
+  endtask
+
+  // Both resets are applied off the clock edges, as a pin reset can be.
+  task automatic core_reset(int cycles);
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 0;
+    clear_requests();
+    repeat (cycles) @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1;
+  endtask
+
+  task automatic apb_reset(int cycles);
+    @(posedge apb_pclk);
+    #(apb_period_ns * 0.35);
+    apb_preset_n = 0;
+    repeat (cycles) @(posedge apb_pclk);
+    #1;
+    apb_preset_n = 1;
+  endtask
+
+  task automatic power_on();
+    rst_n = 0;
+    apb_preset_n = 0;
+    clear_requests();
+    repeat (40) @(posedge clk);
+    #(apb_period_ns * 0.2);
+    apb_preset_n = 1;
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1;
+    wait_ready();
+    wait_cycles(4);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Configuration
+  // --------------------------------------------------------------------------
+
+  task automatic write_spill_base(logic [51:0] base);
+    u_apb.write_ok(REG_SPILL_BASE_LO, {base[31:16], 16'd0});
+    u_apb.write_ok(REG_SPILL_BASE_HI, {12'd0, base[51:32]});
+    core_spill_base = base;
+  endtask
+
+  task automatic wait_config_idle();
+    logic [31:0] status;
+    logic        error;
+    int          polls;
+    polls = 0;
+    do begin
+      u_apb.read(REG_STATUS, status, error);
+      polls++;
+    end while ((status & STATUS_CONFIG_BUSY) != 0 && polls < 20);
+    if ((status & STATUS_CONFIG_BUSY) != 0)
+      report_error("CONFIG_BUSY stays set");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Common sequences
+  // --------------------------------------------------------------------------
+
+  // fetch every node of the shared tree once
+  task automatic warm_tree();
+    for (int node = 0; node < TREE_NODES; node++) begin
+      int ray;
+      ray = node % RAYS;
+      if (busy[ray])
+        wait_ray(ray);
+      send(ray, OP_FETCH, {12'd0, tree_address(node)});
+    end
+    wait_all();
+  endtask
+
+  // a line of the thrash region that falls in one bank and set
+  function automatic logic [51:0] thrash_line(int bank, int set, int tag);
+    return THRASH_BASE + 52'(tag) * 52'h4000 + 52'(set) * 52'd512 + 52'(bank) * 52'd128;
+  endfunction
+
+  // evict every line: five new lines in every set of every bank
+  task automatic thrash_all(int tag_base);
+    int index;
+    index = 0;
+    for (int tag = 0; tag < 5; tag++)
+      for (int set = 0; set < 32; set++)
+        for (int bank = 0; bank < 4; bank++) begin
+          int ray;
+          ray = index % RAYS;
+          if (busy[ray])
+            wait_ray(ray);
+          send(ray, OP_FETCH, {12'd0, thrash_line(bank, set, tag_base + tag)});
+          index++;
+        end
+    wait_all();
+  endtask
+
+  task automatic thrash_set(int bank, int set, int tag_base, int first_ray);
+    for (int tag = 0; tag < 5; tag++)
+      send(first_ray + tag, OP_FETCH, {12'd0, thrash_line(bank, set, tag_base + tag)});
+  endtask
+
+  task automatic push_series(int ray, int count, logic [51:0] target = TREE_BASE);
+    repeat (count)
+      send(ray, OP_PUSH, make_entry(target + 52'(random_below(TREE_NODES)) * 52'd64));
+  endtask
+
+  task automatic pop_all(int first, int last);
+    traffic_mode = MODE_POP_ALL;
+    for (int ray = first; ray <= last; ray++)
+      send(ray, OP_POP);
+    wait_all(40000);
+    traffic_mode = MODE_IDLE;
+  endtask
+
+  // nothing lost or duplicated, and every credit back
+  task automatic drain(int limit = 20000);
+    int waited;
+    traffic_mode = MODE_IDLE;
+    u_checker.credit_mode[0] = 0;
+    u_checker.credit_mode[1] = 0;
+    u_l2.hold_fills = 0;
+    u_l2.ready_percent = 100;
+    wait_all(limit);
+    waited = 0;
+    while ((u_l2.pending_beats() != 0 || u_checker.outstanding() != 0
+            || u_checker.in_use[0] != 0 || u_checker.in_use[1] != 0
+            || u_l2.credits != L2_CREDITS) && waited < limit) begin
+      tick();
+      waited++;
+    end
+    wait_cycles(40);
+    if (u_checker.outstanding() != 0)
+      report_error($sformatf("drain: %0d requests never answered", u_checker.outstanding()));
+    if (u_l2.pending_beats() != 0)
+      report_error($sformatf("drain: %0d fill beats never taken", u_l2.pending_beats()));
+    if (u_checker.in_use[0] != 0 || u_checker.in_use[1] != 0)
+      report_error("drain: response credits not all returned");
+    if (u_l2.credits != L2_CREDITS)
+      report_error($sformatf("drain: the design holds %0d L2 credits, expected %0d", u_l2.credits, L2_CREDITS));
+    if (l2req_valid)
+      report_error("drain: L2 request still valid");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: workload
+  // --------------------------------------------------------------------------
+
+  localparam int WARMUP_CYCLES = 3000;
+  localparam int WINDOW_CYCLES = 6000;
+
+  task automatic test_workload();
+    int unsigned nodes_start;
+    int unsigned requests_start [4];
+    int unsigned fetches;
+    int unsigned total;
+    real         rate;
+    real         share;
+
+    u_l2.latency_min = 16;
+    u_l2.latency_max = 32;
+    for (int ray = 0; ray < RAYS; ray++) begin
+      work_node[ray] = 0;
+      work_prim[ray] = 0;
+      work_depth[ray] = 0;
+    end
+    traffic_mode = MODE_WORKLOAD;
+    for (int ray = 0; ray < RAYS; ray++)
+      send(ray, OP_FETCH, {12'd0, tree_address(0)});
+
+    wait_cycles(WARMUP_CYCLES);
+    nodes_start = u_checker.node_responses;
+    for (int op = 0; op < 4; op++)
+      requests_start[op] = u_checker.requests[op];
+    wait_cycles(WINDOW_CYCLES);
+    rate = real'(u_checker.node_responses - nodes_start) / real'(WINDOW_CYCLES);
+    fetches = u_checker.requests[OP_FETCH] - requests_start[OP_FETCH];
+    total = 0;
+    for (int op = 0; op < 4; op++)
+      total += u_checker.requests[op] - requests_start[op];
+    share = real'(fetches) / real'(total);
+    $display("workload: %0d requests in the window, %0.1f%% FETCH, %0d PUSH, %0d POP",
+             total, 100.0 * share, u_checker.requests[OP_PUSH] - requests_start[OP_PUSH],
+             u_checker.requests[OP_POP] - requests_start[OP_POP]);
+    $display("workload: %0d L2 reads, %0d fill beats, longest response %0d cycles",
+             u_l2.reads, u_l2.fill_beats, u_checker.latency_max);
+    $display("FIGURE fetch_rate %0.3f", rate);
+    if (share < 0.92)
+      report_error($sformatf("trace has %0.1f%% FETCH, under 92%%", 100.0 * share));
+    if (rate < 1.7)
+      report_error($sformatf("fetch rate %0.3f per cycle, under 1.7", rate));
+    drain();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: latency
+  // --------------------------------------------------------------------------
+
+  task automatic test_latency();
+    int hit_worst;
+    int reissue_worst;
+
+    hit_worst = 0;
+    reissue_worst = 0;
+    u_l2.latency_min = 4;
+    u_l2.latency_max = 4;
+    u_l2.shuffle = 0;
+    for (int bank = 0; bank < 4; bank++) begin
+      logic [51:0] address;
+      int unsigned reads_before;
+      int unsigned fill_edge;
+      int unsigned miss_edge;
+      int          hit;
+      int          reissue;
+      int          waited;
+
+      // miss, with the fill held until the bank is quiet
+      address = COLD_BASE + 52'(bank) * 52'd128 + 52'h10_0000;
+      reads_before = u_l2.reads;
+      u_l2.hold_fills = 1;
+      send(bank, OP_FETCH, {12'd0, address});
+      waited = 0;
+      while (u_l2.reads == reads_before && waited < 200) begin
+        tick();
+        waited++;
+      end
+      wait_cycles(10);
+      u_l2.hold_fills = 0;
+      wait_ray(bank);
+      fill_edge = u_l2.last_fill_edge;
+      miss_edge = response_edge[bank];
+      wait_cycles(10);
+
+      // hits on each port
+      hit = 0;
+      for (int port = 0; port < 2; port++) begin
+        fetch_wait(bank, address, 2'(port));
+        if (int'(response_latency[bank]) > hit)
+          hit = response_latency[bank];
+        wait_cycles(10);
+      end
+      reissue = int'(miss_edge) - int'(fill_edge) - (hit - 1);
+      $display("latency: bank %0d hit %0d cycles, reissue %0d cycles (fill edge %0d, response edge %0d)",
+               bank, hit, reissue, fill_edge, miss_edge);
+      if (hit > hit_worst)
+        hit_worst = hit;
+      if (reissue > reissue_worst)
+        reissue_worst = reissue;
+    end
+    $display("FIGURE hit_latency %0d", hit_worst);
+    $display("FIGURE reissue_latency %0d", reissue_worst);
+    if (hit_worst > HIT_BOUND)
+      report_error($sformatf("hit latency %0d over the bound of %0d", hit_worst, HIT_BOUND));
+    if (reissue_worst > REISSUE_BOUND)
+      report_error($sformatf("reissue latency %0d over the bound of %0d", reissue_worst, REISSUE_BOUND));
+    drain();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: stack
+  // --------------------------------------------------------------------------
+
+  task automatic expect_status(logic [31:0] expected, logic [31:0] mask);
+    u_apb.read_expect(REG_STATUS, expected, mask);
+  endtask
+
+  task automatic test_stack();
+    int unsigned reads_before;
+    int          refill_rays [4] = '{5, 10, 15, 64};
+
+    warm_tree();
+
+    // one ray on both ports in one cycle
+    wait_cycles(4);
+    send(0, OP_PUSH, make_entry(tree_address(3)), PORT_0);
+    send(0, OP_POP, 64'd0, PORT_1);
+    wait_ray(0);
+    send(1, OP_PUSH, make_entry(tree_address(4)), PORT_0);
+    send(1, OP_PUSH, make_entry(tree_address(5)), PORT_1);
+    wait_cycles(4);
+    pop_wait(1);
+    pop_wait(1);
+    pop_wait(1);
+    send(2, OP_PUSH, make_entry(tree_address(6)));
+    wait_cycles(4);
+    send(2, OP_RELEASE, 64'd0, PORT_0);
+    send(2, OP_PUSH, make_entry(tree_address(7)), PORT_1);
+    wait_cycles(4);
+    pop_wait(2, PORT_1);
+    pop_wait(2, PORT_0);
+
+    // every ray spills, one to four sectors
+    for (int round = 0; round < 24; round++)
+      for (int ray = 0; ray < RAYS; ray++)
+        if (round < 9 + ray % 16)
+          push_series(ray, 1);
+    wait_all();
+    wait_cycles(100);
+    if (u_checker.spills < RAYS)
+      report_error($sformatf("only %0d spills for %0d rays", u_checker.spills, RAYS));
+
+    // evict the spill lines, so that they are written back from every bank
+    thrash_all(0);
+    for (int bank = 0; bank < 4; bank++) begin
+      $display("stack: %0d writebacks from bank %0d", u_l2.bank_writes[bank], bank);
+      if (u_l2.bank_writes[bank] == 0)
+        report_error($sformatf("no spill line was written back from bank %0d", bank));
+    end
+
+    // every ray pops to empty, refilling from L2
+    reads_before = u_l2.spill_reads;
+    pop_all(0, RAYS - 1);
+    $display("stack: %0d spills, %0d refills, %0d spill sectors read from L2",
+             u_checker.spills, u_checker.refills, u_l2.spill_reads - reads_before);
+    if (u_l2.spill_reads == reads_before)
+      report_error("no refill read its sector from L2");
+
+    // pops into a refill that misses, then more pops and pushes at once
+    foreach (refill_rays[index]) begin
+      int ray;
+      ray = refill_rays[index];
+      push_series(ray, 9, TREE_BASE);
+    end
+    wait_all();
+    wait_cycles(60);
+    foreach (refill_rays[index]) begin
+      int ray;
+      ray = refill_rays[index];
+      thrash_set(ray[3:2], ray[6:4], 8 + 5 * index, 100 + 5 * index);
+    end
+    wait_all();
+    warm_tree();
+    foreach (refill_rays[index])
+      repeat (4)
+        pop_wait(refill_rays[index]);
+    u_l2.hold_fills = 1;
+    foreach (refill_rays[index]) begin
+      int ray;
+      ray = refill_rays[index];
+      send(ray, OP_POP, 64'd0, PORT_0);
+      send(ray, OP_PUSH, make_entry(tree_address(1)), PORT_1);
+      send(ray, OP_PUSH, make_entry(tree_address(2)));
+    end
+    foreach (refill_rays[index])
+      wait_ray(refill_rays[index]);
+    foreach (refill_rays[index])
+      send(refill_rays[index], OP_POP);
+    wait_cycles(60);
+    u_l2.hold_fills = 0;
+    foreach (refill_rays[index])
+      wait_ray(refill_rays[index]);
+    pop_all(0, RAYS - 1);
+
+    // overflow past sixteen spilled sectors
+    expect_status(32'd0, 32'h0000_0001);
+    push_series(127, STACK_LIMIT + 3);
+    wait_all();
+    wait_cycles(200);
+    expect_status(32'h0000_7F01, 32'h0000_7F01);
+    u_apb.write_ok(REG_STATUS, 32'd0);
+    expect_status(32'h0000_7F01, 32'h0000_7F01);
+    u_apb.write_ok(REG_STATUS, 32'd1);
+    overflow_expected = 0;
+    expect_status(32'd0, 32'h0000_0001);
+    push_series(3, STACK_LIMIT + 1);
+    wait_all();
+    wait_cycles(200);
+    expect_status(32'h0000_0301, 32'h0000_7F01);
+    if (u_checker.drops != 4)
+      report_error($sformatf("bench model dropped %0d pushes, expected 4", u_checker.drops));
+    pop_all(0, RAYS - 1);
+    drain();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: misses
+  // --------------------------------------------------------------------------
+
+  function automatic logic [51:0] cold_line(int index);
+    return COLD_BASE + 52'(index) * 52'd128;
+  endfunction
+
+  task automatic test_misses();
+    int unsigned reads_before;
+
+    u_l2.latency_min = 20;
+    u_l2.latency_max = 40;
+
+    // merges: eight rays on one node, then four on the other node of the line
+    for (int ray = 0; ray < 8; ray++)
+      send(ray, OP_FETCH, {12'd0, cold_line(0)});
+    wait_cycles(6);
+    for (int ray = 8; ray < 12; ray++)
+      send(ray, OP_FETCH, {12'd0, cold_line(0) + 52'd64});
+    wait_all();
+
+    // one line from both ports in one cycle, same node and both nodes
+    for (int line = 1; line < 9; line++) begin
+      send(12, OP_FETCH, {12'd0, cold_line(line)}, PORT_0);
+      send(13, OP_FETCH, {12'd0, cold_line(line) + 52'(line % 2) * 52'd64}, PORT_1);
+      wait_all();
+    end
+
+    // both nodes of one line in turn: the second is a miss on a present line
+    for (int line = 10; line < 18; line++) begin
+      fetch_wait(14, cold_line(line));
+      fetch_wait(15, cold_line(line) + 52'd64);
+      reads_before = u_l2.reads;
+      send(16, OP_FETCH, {12'd0, cold_line(line)}, PORT_0);
+      send(17, OP_FETCH, {12'd0, cold_line(line) + 52'd64}, PORT_1);
+      wait_all();
+      if (u_l2.reads != reads_before)
+        report_error($sformatf("line %h read again after both its nodes were filled", cold_line(line)));
+    end
+
+    // more distinct misses than MSHRs
+    u_l2.latency_min = 150;
+    u_l2.latency_max = 200;
+    for (int ray = 0; ray < RAYS; ray++)
+      send(ray, OP_FETCH, {12'd0, cold_line(100 + ray)});
+    wait_all();
+
+    // misses landing in each cycle around a fill
+    u_l2.latency_min = 0;
+    u_l2.latency_max = 0;
+    u_l2.shuffle = 0;
+    for (int line = 0; line < 6; line++) begin
+      logic [51:0] address;
+      int          waited;
+      address = cold_line(300 + line);
+      reads_before = u_l2.reads;
+      u_l2.hold_fills = 1;
+      send(0, OP_FETCH, {12'd0, address});
+      waited = 0;
+      while (u_l2.reads == reads_before && waited < 200) begin
+        tick();
+        waited++;
+      end
+      wait_cycles(4);
+      for (int ray = 1; ray <= 24; ray++) begin
+        send(ray, OP_FETCH, {12'd0, address + 52'((ray + line) % 3 == 0) * 52'd64}, PORT_0);
+        if (ray == 10 + line)
+          u_l2.hold_fills = 0;
+        tick();
+      end
+      wait_all();
+    end
+    u_l2.shuffle = 1;
+
+    // both ports on one bank, hits and misses
+    warm_tree();
+    u_l2.latency_min = 10;
+    u_l2.latency_max = 30;
+    for (int pair = 0; pair < 200; pair++) begin
+      int bank;
+      int first;
+      int second;
+      bank = random_below(4);
+      first = 2 * (pair % 64);
+      second = first + 1;
+      if (busy[first])
+        wait_ray(first);
+      if (busy[second])
+        wait_ray(second);
+      send(first, OP_FETCH, {12'd0, TREE_BASE + 52'(random_below(64) * 4 + bank) * 52'd128}, PORT_0);
+      send(second, OP_FETCH, {12'd0, random_percent(30)
+                                     ? COLD_BASE + 52'h100_0000 + 52'(random_below(4096) * 4 + bank) * 52'd128
+                                     : TREE_BASE + 52'(random_below(64) * 4 + bank) * 52'd128 + 52'd64},
+           PORT_1);
+    end
+    wait_all();
+
+    test_refill_behind_writeback();
+    test_wait_list();
+    drain();
+  endtask
+
+  // a refill must wait for the writeback of its sector, queued behind a
+  // stalled L2 request port
+  task automatic test_refill_behind_writeback();
+    int ray;
+    int unsigned writes_before;
+
+    ray = 9;
+    u_l2.latency_min = 10;
+    u_l2.latency_max = 20;
+    push_series(ray, 9);
+    wait_all();
+    wait_cycles(60);
+    warm_tree();
+    repeat (4)
+      pop_wait(ray);
+
+    writes_before = u_l2.writes;
+    u_l2.ready_percent = 0;
+    thrash_set(ray[3:2], ray[6:4], 40, 20);
+    wait_cycles(60);
+    send(ray, OP_POP);
+    wait_cycles(60);
+    if (u_l2.writes != writes_before)
+      report_error("L2 write taken while the request port was stalled");
+    u_l2.ready_percent = 100;
+    wait_all();
+    if (u_l2.writes == writes_before)
+      report_error("the spilled sector was not written back when its line was evicted");
+    repeat (4)
+      pop_wait(ray);
+    pop_wait(ray);
+  endtask
+
+  // every MSHR busy, and the rest of the rays on one new shared line
+  task automatic test_wait_list();
+    u_l2.latency_min = 10;
+    u_l2.latency_max = 20;
+    u_l2.hold_fills = 1;
+    for (int ray = 0; ray < 48; ray++)
+      send(ray, OP_FETCH, {12'd0, cold_line(600 + ray)});
+    wait_cycles(150);
+    for (int ray = 48; ray < RAYS; ray++)
+      send(ray, OP_FETCH, {12'd0, cold_line(700) + 52'(ray % 2) * 52'd64});
+    wait_cycles(150);
+    u_l2.hold_fills = 0;
+    wait_all(5000);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: credits and back-pressure
+  // --------------------------------------------------------------------------
+
+  task automatic test_credits();
+    int pending [4];
+
+    warm_tree();
+
+    // both response ports out of credits, responses pending in every bank
+    u_checker.credit_mode[0] = 1;
+    u_checker.credit_mode[1] = 1;
+    for (int ray = 0; ray < RAYS; ray++)
+      send(ray, OP_FETCH, {12'd0, tree_address(ray * 3 % TREE_NODES)});
+    wait_cycles(300);
+    for (int bank = 0; bank < 4; bank++)
+      pending[bank] = 0;
+    for (int ray = 0; ray < RAYS; ray++)
+      if (busy[ray])
+        pending[tree_address(ray * 3 % TREE_NODES) >> 7 & 3]++;
+    $display("credits: %0d and %0d credits in use, pending per bank %0d %0d %0d %0d",
+             u_checker.in_use[0], u_checker.in_use[1], pending[0], pending[1], pending[2], pending[3]);
+    if (u_checker.in_use[0] != RSP_CREDITS || u_checker.in_use[1] != RSP_CREDITS)
+      report_error("a response port did not use all its credits");
+    for (int bank = 0; bank < 4; bank++)
+      if (pending[bank] == 0)
+        report_error($sformatf("no response pending in bank %0d", bank));
+
+    // port 0 gets its credits back while port 1 stays out of them
+    u_checker.credit_mode[0] = 0;
+    wait_all();
+    if (u_checker.in_use[1] != RSP_CREDITS)
+      report_error("port 1 answered without credits");
+    u_checker.credit_mode[1] = 0;
+    wait_cycles(40);
+
+    // L2 ready and credit stalls under random traffic
+    u_checker.credit_mode[0] = 2;
+    u_checker.credit_mode[1] = 2;
+    u_l2.ready_percent = 30;
+    u_l2.credit_delay = 40;
+    u_l2.fill_idle = 30;
+    u_l2.latency_min = 10;
+    u_l2.latency_max = 80;
+    traffic_mode = MODE_RANDOM;
+    start_random(0, RAYS - 1);
+    wait_cycles(3000);
+    for (int ray = 0; ray < RAYS; ray++)
+      random_agent[ray] = 0;
+    $display("credits: L2 stalled %0d cycles, %0d cycles without credit, %0d reads, %0d writes",
+             u_l2.stalled_cycles, u_l2.credit_stalls, u_l2.reads, u_l2.writes);
+    if (u_l2.credit_stalls == 0)
+      report_error("the L2 credits never ran out");
+    drain();
+    u_l2.credit_delay = 0;
+    u_l2.fill_idle = 0;
+    pop_all(0, RAYS - 1);
+    drain();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: core reset alone
+  // --------------------------------------------------------------------------
+
+  task automatic test_core_reset();
+    logic [51:0] base;
+    int          first_ray;
+
+    base = 52'h3_4560_0000;
+    write_spill_base(base);
+    wait_config_idle();
+
+    u_l2.latency_min = 20;
+    u_l2.latency_max = 60;
+    traffic_mode = MODE_RANDOM;
+    start_random(0, RAYS - 1);
+    wait_cycles(1500);
+    if (u_l2.pending_beats() == 0)
+      report_error("no fill in flight when the core reset came");
+
+    // reset in mid-traffic; a FETCH waits at the port for ready
+    traffic_mode = MODE_IDLE;
+    for (int ray = 0; ray < RAYS; ray++)
+      random_agent[ray] = 0;
+    core_reset(20);
+    first_ray = 0;
+    send(first_ray, OP_FETCH, {12'd0, cold_line(900)});
+    wait_ready();
+    wait_ray(first_ray);
+    if (u_checker.first_accept_edge != u_checker.first_ready_edge)
+      report_error($sformatf("first request taken at edge %0d, ready rose at edge %0d",
+                             u_checker.first_accept_edge, u_checker.first_ready_edge));
+
+    // stacks were cleared, registers kept
+    for (int ray = 1; ray < 16; ray++)
+      send(ray, OP_POP);
+    wait_all();
+    u_apb.read_expect(REG_SPILL_BASE_LO, {base[31:16], 16'd0});
+    u_apb.read_expect(REG_SPILL_BASE_HI, {12'd0, base[51:32]});
+
+    // traffic again, spilling to the configured base
+    traffic_mode = MODE_RANDOM;
+    start_random(0, RAYS - 1);
+    wait_cycles(1500);
+    for (int ray = 0; ray < RAYS; ray++)
+      random_agent[ray] = 0;
+    drain();
+    thrash_all(20);
+    pop_all(0, RAYS - 1);
+    drain();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: APB reset alone
+  // --------------------------------------------------------------------------
+
+  task automatic test_apb_reset();
+    logic [51:0] bases [3] = '{52'h5_0000_0000, 52'h0_9870_0000, 52'h2_0040_0000};
+
+    u_l2.latency_min = 16;
+    u_l2.latency_max = 40;
+    random_cold_percent = 30;
+    traffic_mode = MODE_RANDOM;
+    for (int step = 0; step < 3; step++) begin
+      int unsigned writes_before;
+
+      // fetch traffic goes on while the stacks are emptied
+      stack_enabled = 0;
+      start_random(64, RAYS - 1);
+      for (int ray = 0; ray < 64; ray++)
+        random_agent[ray] = 0;
+      wait_cycles(100);
+      for (int ray = 0; ray < 64; ray++) begin
+        if (busy[ray])
+          wait_ray(ray);
+        send(ray, OP_RELEASE);
+        random_size[ray] = 0;
+      end
+      wait_cycles(300);
+
+      // new base, then an APB reset one to three APB cycles later
+      write_spill_base(bases[step]);
+      stack_enabled = 1;
+      start_random(0, 63);
+      repeat (step) @(posedge apb_pclk);
+      apb_reset(3);
+
+      // an access in the first APB cycle after the reset
+      u_apb.read_expect(REG_SPILL_BASE_HI, {12'd0, SPILL_BASE_RESET[51:32]});
+      u_apb.read_expect(REG_SPILL_BASE_LO, 32'd0);
+      u_apb.read_expect(REG_STATUS, 32'd0, 32'h0001_7F01);
+
+      // the core keeps the base it was given
+      writes_before = u_l2.writes;
+      wait_cycles(1500);
+      for (int ray = 0; ray < 64; ray++)
+        random_agent[ray] = 0;
+      wait_all();
+      thrash_all(40 + 5 * step);
+      if (u_l2.writes == writes_before)
+        report_error("no spill was written back after the APB reset");
+      pop_all(0, 63);
+    end
+    for (int ray = 0; ray < RAYS; ray++)
+      random_agent[ray] = 0;
+    drain();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: registers
+  // --------------------------------------------------------------------------
+
+  task automatic test_registers();
+    logic [31:0] data;
+    logic        error;
+    logic [11:0] unmapped [5] = '{REG_CTRL, 12'h014, 12'h100, 12'h7FC, 12'hFFC};
+
+    // reset values
+    u_apb.read_expect(REG_ID, ID_VALUE);
+    u_apb.read_expect(REG_SPILL_BASE_LO, 32'd0);
+    u_apb.read_expect(REG_SPILL_BASE_HI, 32'h0000_0008);
+    u_apb.read_expect(REG_STATUS, 32'd0);
+
+    // read-only ID and field widths
+    u_apb.write(REG_ID, 32'hFFFF_FFFF, error);
+    u_apb.read_expect(REG_ID, ID_VALUE);
+    u_apb.write_ok(REG_SPILL_BASE_LO, 32'hFFFF_FFFF);
+    u_apb.write_ok(REG_SPILL_BASE_HI, 32'hFFFF_FFFF);
+    u_apb.read_expect(REG_SPILL_BASE_LO, 32'hFFFF_0000);
+    u_apb.read_expect(REG_SPILL_BASE_HI, 32'h000F_FFFF);
+    u_apb.write_ok(REG_SPILL_BASE_LO, 32'h1234_5678);
+    u_apb.write_ok(REG_SPILL_BASE_HI, 32'hABC0_0006);
+    u_apb.read_expect(REG_SPILL_BASE_LO, 32'h1234_0000);
+    u_apb.read_expect(REG_SPILL_BASE_HI, 32'h0000_0006);
+    core_spill_base = 52'h6_1234_0000;
+    wait_config_idle();
+
+    // unmapped addresses answer with an error
+    foreach (unmapped[index]) begin
+      u_apb.read(unmapped[index], data, error);
+      if (!error)
+        report_error($sformatf("read of unmapped %h gave no error", unmapped[index]));
+      u_apb.write(unmapped[index], 32'hFFFF_FFFF, error);
+      if (!error)
+        report_error($sformatf("write of unmapped %h gave no error", unmapped[index]));
+    end
+
+    // the written base reaches the core: spill, evict, refill
+    warm_tree();
+    for (int ray = 0; ray < RAYS; ray += 9)
+      push_series(ray, 12);
+    wait_all();
+    wait_cycles(100);
+    thrash_all(0);
+    pop_all(0, RAYS - 1);
+
+    // STATUS: sticky overflow with its ray, write one to clear
+    push_series(77, STACK_LIMIT + 2);
+    wait_all();
+    wait_cycles(200);
+    u_apb.read_expect(REG_STATUS, 32'h0000_4D01, 32'h0001_7F01);
+    u_apb.write_ok(REG_STATUS, 32'hFFFF_FFFE);
+    u_apb.read_expect(REG_STATUS, 32'h0000_4D01, 32'h0000_7F01);
+    u_apb.write_ok(REG_STATUS, 32'h0000_0001);
+    overflow_expected = 0;
+    u_apb.read_expect(REG_STATUS, 32'd0, 32'h0000_0001);
+    pop_all(77, 77);
+
+    // an APB reset restores every register
+    apb_reset(2);
+    u_apb.read_expect(REG_SPILL_BASE_LO, 32'd0);
+    u_apb.read_expect(REG_SPILL_BASE_HI, 32'h0000_0008);
+    u_apb.read_expect(REG_STATUS, 32'd0);
+    u_apb.read_expect(REG_ID, ID_VALUE);
+    drain();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Sequencer and watchdog
+  // --------------------------------------------------------------------------
+
+  task automatic finish();
+    $display("%s: %0d cycles, %0d responses, %0d L2 reads, %0d L2 writes, %0d errors",
+             test_name, cycle, u_checker.responses[0] + u_checker.responses[1], u_l2.reads,
+             u_l2.writes, errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  initial begin
+    for (int ray = 0; ray < RAYS; ray++) begin
+      busy[ray] = 0;
+      random_agent[ray] = 0;
+      random_size[ray] = 0;
+      random_target[ray] = 20;
+    end
+    #0;
+    power_on();
+    case (test_name)
+      "workload":   test_workload();
+      "latency":    test_latency();
+      "stack":      test_stack();
+      "misses":     test_misses();
+      "credits":    test_credits();
+      "core_reset": test_core_reset();
+      "apb_reset":  test_apb_reset();
+      "registers":  test_registers();
+      default:      report_error($sformatf("unknown test %s", test_name));
+    endcase
+    finish();
+  end
+
+  initial begin
+    void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    #1;
+    repeat (watchdog_cycles) @(posedge clk);
+    report_error($sformatf("watchdog: %s still running after %0d cycles", test_name, watchdog_cycles));
+    finish();
+  end
+
+endmodule
