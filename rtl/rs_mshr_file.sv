@@ -314,13 +314,16 @@ module rs_mshr_file
     end
   end
 
-  // Next candidate in round-robin order after the one that is loaded
+  // Next candidate, round robin after the loaded one among the entries that
+  // were already done, and an entry completing now only after all of them
   logic [ENTRIES-1:0] wait_vec;
   logic [ENTRIES-1:0] wait_above;
   logic [ENTRIES-1:0] wait_pick;
+  logic               wait_found;
 
-  assign wait_vec   = (done_vec & ~cand) | complete;
+  assign wait_vec   = done_vec & ~cand;
   assign wait_above = wait_vec & ~((cand - ENTRIES'(1)) | cand);
+  assign wait_found = |wait_vec;
   assign wait_pick  = (|wait_above) ? (wait_above & (~wait_above + ENTRIES'(1)))
                                     : (wait_vec & (~wait_vec + ENTRIES'(1)));
 
@@ -332,8 +335,8 @@ module rs_mshr_file
       cand_valid <= load_valid;
       cand       <= load_onehot;
     end else if (cand_valid) begin
-      cand_valid <= |wait_vec;
-      cand       <= wait_pick;
+      cand_valid <= wait_found | complete_any;
+      cand       <= wait_found ? wait_pick : complete;
     end else begin
       cand_valid <= 1'b0;
       cand       <= '0;
@@ -434,7 +437,7 @@ module rs_mshr_file
   end
 
   // A read is chosen whenever the skid register is empty, so that the late
-  // l2rd_ready only steers the output register and the skid.
+  // l2rd_ready only steers the output register.
   logic              skid_valid;
   logic [MSHR_W-1:0] skid_mshr;
   logic [LINE_W-1:0] skid_addr;
@@ -455,8 +458,10 @@ module rs_mshr_file
     end
   end
 
+  // The skid's fields follow every choice, and only its valid bit looks at
+  // l2rd_ready.
   always_ff @(posedge clk) begin
-    if (!out_free && read_load) begin
+    if (read_load) begin
       skid_mshr <= read_index;
       skid_addr <= read_line;
       skid_mask <= read_mask;
@@ -472,29 +477,41 @@ module rs_mshr_file
       l2rd_way   <= '0;
     end else if (out_free) begin
       l2rd_valid <= skid_valid | read_load;
-      if (skid_valid) begin
-        l2rd_mshr <= skid_mshr;
-        l2rd_mask <= skid_mask;
-        l2rd_way  <= skid_way;
-      end else if (read_load) begin
-        l2rd_mshr <= read_index;
-        l2rd_mask <= read_mask;
-        l2rd_way  <= read_way;
-      end
+      l2rd_mshr  <= skid_valid ? skid_mshr : read_index;
+      l2rd_mask  <= skid_valid ? skid_mask : read_mask;
+      l2rd_way   <= skid_valid ? skid_way  : read_way;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (out_free && skid_valid) begin
-      l2rd_addr <= skid_addr;
-    end else if (out_free && read_load) begin
-      l2rd_addr <= read_line;
+    if (out_free) begin
+      l2rd_addr <= skid_valid ? skid_addr : read_line;
     end
   end
 
   // ==========================================================================
   // Entry update
   // ==========================================================================
+
+  // Acknowledges are registered as they arrive and decoded a cycle later
+  logic [3:0]              ack_held_valid;
+  logic [3:0][MSHR_W-1:0]  ack_held_mshr;
+  logic [3:0]              ack_held_ok;
+  logic [3:0][1:0]         ack_held_way;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_int) begin
+      ack_held_valid <= '0;
+    end else begin
+      ack_held_valid <= ack_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ack_held_mshr <= ack_mshr;
+    ack_held_ok   <= ack_ok;
+    ack_held_way  <= ack_way;
+  end
 
   logic [ENTRIES-1:0] alloc_sel;
   logic [3:0]         join_add   [ENTRIES];
@@ -516,10 +533,10 @@ module rs_mshr_file
       ack_good[i]    = 1'b0;
       ack_way_sel[i] = '0;
       for (int b = 0; b < 4; b++) begin
-        if (ack_valid[b] && ack_mshr[b] == MSHR_W'(i)) begin
+        if (ack_held_valid[b] && ack_held_mshr[b] == MSHR_W'(i)) begin
           ack_hit[i]     = 1'b1;
-          ack_good[i]    = ack_ok[b];
-          ack_way_sel[i] = ack_way[b];
+          ack_good[i]    = ack_held_ok[b];
+          ack_way_sel[i] = ack_held_way[b];
         end
       end
     end

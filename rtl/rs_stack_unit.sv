@@ -533,17 +533,18 @@ module rs_stack_unit
   // Refill retries
   // ==========================================================================
 
+  logic [RAYS-1:0]  retry_lowest;
   logic [RAY_W-1:0] retry_first;
   logic             retry_found;
 
+  // Lowest set bit as a prefix tree, then encoded
+  assign retry_lowest = retry & (~retry + RAYS'(1));
+  assign retry_found  = |retry;
+
   always_comb begin
-    retry_found = 1'b0;
     retry_first = '0;
     for (int r = 0; r < RAYS; r++) begin
-      if (retry[r] && !retry_found) begin
-        retry_found = 1'b1;
-        retry_first = RAY_W'(r);
-      end
+      retry_first = retry_first | ({RAY_W{retry_lowest[r]}} & RAY_W'(r));
     end
   end
 
@@ -557,7 +558,7 @@ module rs_stack_unit
         if ((retry_valid && retry_ray == RAY_W'(r)) ||
             (retry_group_mask[r % 4] && retry_group_high == 5'(r / 4))) begin
           retry[r] <= 1'b1;
-        end else if (!pick_valid && retry_found && retry_first == RAY_W'(r)) begin
+        end else if (!pick_valid && retry_lowest[r]) begin
           retry[r] <= 1'b0;
         end
       end
