@@ -60,13 +60,15 @@ set_output_delay {*}$core -max 480 $l2_out
 set_output_delay {*}$core -min 0   $l2_out
 
 # scan ports
-# Scan ports hold still in this mode. They are timed with no outside delay, so
-# that their hold stays checked and they need no exception. Chain 4 shifts the
-# APB registers and is timed against apb_pclk below.
+# Scan ports hold still in this mode. They take the budget of the south-edge
+# ports, so that they stay timed without an exception. Chain 4 shifts the APB
+# registers and is timed against apb_pclk below.
 set core_scan_in  [get_ports -filter {name != scan_in[4]} scan_in*]
 set core_scan_out [get_ports -filter {name != scan_out[4]} scan_out*]
-set_input_delay  {*}$core 0 $core_scan_in
-set_output_delay {*}$core 0 $core_scan_out
+set_input_delay  {*}$core -max 480 $core_scan_in
+set_input_delay  {*}$core -min 0   $core_scan_in
+set_output_delay {*}$core -max 480 $core_scan_out
+set_output_delay {*}$core -min 0   $core_scan_out
 
 # ----------------------------------------------------------------------------
 # APB clock interface
@@ -82,8 +84,10 @@ set_output_delay {*}$apb -max 5000 $apb_out
 set_output_delay {*}$apb -min 0    $apb_out
 
 # APB scan chain
-set_input_delay  {*}$apb 0 [get_ports {scan_in[4]}]
-set_output_delay {*}$apb 0 [get_ports {scan_out[4]}]
+set_input_delay  {*}$apb -max 5000 [get_ports {scan_in[4]}]
+set_input_delay  {*}$apb -min 0    [get_ports {scan_in[4]}]
+set_output_delay {*}$apb -max 5000 [get_ports {scan_out[4]}]
+set_output_delay {*}$apb -min 0    [get_ports {scan_out[4]}]
 
 # ----------------------------------------------------------------------------
 # Asynchronous resets

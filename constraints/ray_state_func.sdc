@@ -69,7 +69,9 @@ set_input_delay  {*}$core -max 400 [get_ports rst_n]
 set_input_delay  {*}$core -min 0   [get_ports rst_n]
 
 # scan chains
-# Scan ports hold still in this mode. They are timed with no outside delay, so
-# that their hold stays checked and they need no exception.
-set_input_delay  {*}$core 0 [get_ports scan_in*]
-set_output_delay {*}$core 0 [get_ports scan_out*]
+# Scan ports hold still in this mode. They take the budgets of the other ports,
+# so that they stay timed without an exception.
+set_input_delay  {*}$core -max 600 [get_ports scan_in*]
+set_input_delay  {*}$core -min 0   [get_ports scan_in*]
+set_output_delay {*}$core -max 835 [get_ports scan_out*]
+set_output_delay {*}$core -min 0   [get_ports scan_out*]

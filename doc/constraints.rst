@@ -43,11 +43,14 @@ trv0_*, trv1_*              427         373          clk
 rsp0_*, rsp1_*              427         373          clk
 l2req_*, l2fill_*           480         480          clk
 apb_* (APB slave)           5,000       5,000        apb_pclk
-scan_in, scan_out           0           0            clk, apb_pclk
+scan_in, scan_out           480         480          clk
+scan_in[4], scan_out[4]     5,000       5,000        apb_pclk
 ==========================  ==========  ===========  =============
 
-Scan chain 4 (``scan_in[4]``, ``scan_out[4]``) shifts the APB registers and is
-timed against ``apb_pclk``. Chains 0 to 3 belong to the top's core registers,
+The scan ports hold still in ``func`` and take the budget of the south-edge
+ports there, so that they stay timed without an exception. Scan chain 4
+(``scan_in[4]``, ``scan_out[4]``) shifts the APB registers and is timed
+against ``apb_pclk``. Chains 0 to 3 belong to the top's core registers,
 and chains 5 to 24 to the partitions, four each in the order ``u_bank0`` to
 ``u_bank3`` and ``u_ray_state``.
 
@@ -86,12 +89,11 @@ does not follow the period.
 ====================================================  ==========  ===============
 Partition ports                                       Delay (ps)  Kind
 ====================================================  ==========  ===============
-outputs (launched from registers)                     835         output
-inputs driven through the top's routing               600         input
+outputs (launched from registers), ``scan_out``       835         output
+inputs through the top's routing, ``scan_in``         600         input
 ``rsp_take`` (bank), ``ersp_take``, ``l2rd_ready``    750         input
 ``rst_n`` (already synchronized by the top)           400         input
 ``scan_in``, ``scan_out`` in ``shift``                5,500       input, output
-``scan_in``, ``scan_out`` in ``func``                 0           input, output
 ====================================================  ==========  ===============
 
 The scan budget in ``shift`` is the top's 5,000 ps and 500 ps for the route

@@ -26,12 +26,12 @@ sdc  = ["constraints/node_cache_shift.sdc"]
 # ----------------------------------------------------------------------------
 # Port budgets beyond the specification's
 # ----------------------------------------------------------------------------
-# Scan ports hold still in functional mode and are timed with no outside delay.
+# Scan ports hold still in functional mode and take the south-edge budget.
 [[timing.port]]
 name      = ["scan_in*", "scan_out*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns  = [0.0, 0.480]
+output_ns = [0.0, 0.480]
 
 # ----------------------------------------------------------------------------
 # SRAM macros inside the partitions

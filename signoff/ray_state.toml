@@ -38,12 +38,6 @@ input_ns  = [0.0, 0.400]
 
 [[timing.port]]
 name      = ["scan_in*", "scan_out*"]
-modes     = ["func"]
-input_ns  = [0.0, 0.0]
-output_ns = [0.0, 0.0]
-
-[[timing.port]]
-name      = ["scan_in*", "scan_out*"]
 modes     = ["shift"]
 input_ns  = [0.0, 5.5]
 output_ns = [0.0, 5.5]
