@@ -48,8 +48,8 @@ synthesis.
 =========================  =================================================  ==============================================
 Script                     Input                                              Result
 =========================  =================================================  ==============================================
-``check_floorplan.py``     the placement as built                             utilization 60.9% and no routing layer in the
-                                                                              settings, both FAIL, exit 1
+``check_floorplan.py``     the placement as built                             utilization 60.9%, FAIL, exit 1
+``check_floorplan.py``     settings with ``route_layers`` set to M2-M7        top routing layer M7, FAIL
 ``check_floorplan.py``     one data macro turned from R0 to MY                pin edges 7 of 8 and pairs 1 west, 3 east,
                                                                               both FAIL
 ``check_floorplan.py``     ``scan_in[2]`` cut from its first flop             3 chains, 1,266 flops off chain, FAIL

@@ -261,6 +261,7 @@ def check_layers(settings, level):
         found += re.findall(r"MAX_ROUTING_LAYER\)?\s*(?:\?|:)?=?\s*\"?(M\d)", text)
         found += re.findall(r"set_routing_layers\s+.*-signal\s+\S*?-?(M\d)\b", text)
         found += re.findall(r"^\s*set\s+max_routing_layer\s+(M\d)", text, re.M)
+        found += re.findall(r"^\s*set\s+route_layers\s+\{?\s*M\d[-\s]+(M\d)", text, re.M)
     if not found:
         return [("top routing layer", f"none set in {' '.join(settings)} (plan {wanted})", False)]
     return [("top routing layer", f"{', '.join(sorted(set(found)))} (plan {wanted})",
