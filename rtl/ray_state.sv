@@ -222,6 +222,7 @@ module ray_state
   ) u_mshr_file (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .scan_mode         (scan_mode),
     .miss_valid        (miss_cur_valid),
     .miss_kind         (miss_cur_kind),

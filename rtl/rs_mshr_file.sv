@@ -9,6 +9,7 @@ module rs_mshr_file
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
   input  logic                     scan_mode,
 
   // Current miss from the intake
@@ -451,10 +452,8 @@ module rs_mshr_file
   always_ff @(posedge clk) begin
     if (!rst_n_int) begin
       skid_valid <= 1'b0;
-    end else if (out_free) begin
-      skid_valid <= 1'b0;
-    end else if (read_load) begin
-      skid_valid <= 1'b1;
+    end else begin
+      skid_valid <= !out_free & (skid_valid | read_load);
     end
   end
 
@@ -469,13 +468,25 @@ module rs_mshr_file
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Output register
+  // Its clock is gated by the ready test, so the late l2rd_ready reaches one
+  // gate enable instead of every field.
+  logic l2rd_clk;
+
+  clock_gate u_l2rd_gate (
+    .clk         (clk),
+    .enable      (out_free | !rst_n_int),
+    .test_enable (scan_en),
+    .gated_clk   (l2rd_clk)
+  );
+
+  always_ff @(posedge l2rd_clk) begin
     if (!rst_n_int) begin
       l2rd_valid <= 1'b0;
       l2rd_mshr  <= '0;
       l2rd_mask  <= '0;
       l2rd_way   <= '0;
-    end else if (out_free) begin
+    end else begin
       l2rd_valid <= skid_valid | read_load;
       l2rd_mshr  <= skid_valid ? skid_mshr : read_index;
       l2rd_mask  <= skid_valid ? skid_mask : read_mask;
@@ -483,10 +494,8 @@ module rs_mshr_file
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_free) begin
-      l2rd_addr <= skid_valid ? skid_addr : read_line;
-    end
+  always_ff @(posedge l2rd_clk) begin
+    l2rd_addr <= skid_valid ? skid_addr : read_line;
   end
 
   // ==========================================================================

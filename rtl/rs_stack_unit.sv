@@ -100,7 +100,13 @@ module rs_stack_unit
   logic               q_pop;
   logic [1:0]         q_wr_second;
 
+  // The first free slot takes slot 0's operation, or slot 1's when slot 0 is
+  // idle. Only this shared select sees stq_valid, not every queue entry.
+  logic [QWORD_W-1:0] first_word;
+
   assign q_wr_second = q_wr + {1'b0, stq_valid[0]};
+  assign first_word  = stq_valid[0] ? {stq_ray0, stq_op0, stq_entry0}
+                                    : {stq_ray1, stq_op1, stq_entry1};
 
   for (genvar s = 0; s < 4; s++) begin : g_queue
     logic               slot_clk;
@@ -119,8 +125,7 @@ module rs_stack_unit
     );
 
     always_ff @(posedge slot_clk) begin
-      word <= take_first ? {stq_ray0, stq_op0, stq_entry0}
-                         : {stq_ray1, stq_op1, stq_entry1};
+      word <= (q_wr == 2'(s)) ? first_word : {stq_ray1, stq_op1, stq_entry1};
     end
 
     assign q_word[s] = word;
