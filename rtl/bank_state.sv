@@ -1,5 +1,5 @@
 // ============================================================================
-// bank_state.sv : live valid, dirty, reservation and pLRU state
+// bank_state.sv : live line, valid, dirty, reservation and pLRU state
 // ============================================================================
 
 module bank_state
@@ -13,6 +13,7 @@ module bank_state
   input  logic [SET_W-1:0] read_set,
   output logic [3:0]       read_valid    [4],
   output logic [3:0]       read_dirty    [4],
+  output logic [3:0]       read_present,
   output logic [3:0]       read_reserved,
   output logic [2:0]       read_plru,
 
@@ -25,6 +26,7 @@ module bank_state
   input  logic [3:0]       dirty_set,
   input  logic [3:0]       dirty_clear,
   input  logic             reserve,
+  input  logic             allocate,
 
   // fill beat
   input  logic             fill,
@@ -44,6 +46,7 @@ module bank_state
 
   logic [3:0] valid    [SETS][4];
   logic [3:0] dirty    [SETS][4];
+  logic [3:0] present  [SETS];
   logic [3:0] reserved [SETS];
   logic [2:0] plru     [SETS];
 
@@ -58,6 +61,7 @@ module bank_state
     end
   end
 
+  assign read_present  = present[read_set];
   assign read_reserved = reserved[read_set];
   assign read_plru     = plru[read_set];
 
@@ -93,17 +97,27 @@ module bank_state
   end
 
   // ---------------------------------------------------------------------------
-  // Reservations and pLRU
+  // Line present, reservations and pLRU
   // ---------------------------------------------------------------------------
+
+  // A way matches only while its flag is set. The sweep writes tag 0 into
+  // every way, so without the flag a line with tag 0 would match four ways.
+  // The flag stays set when a victim way takes a new line.
 
   // plru[0] points to the older half, plru[1] and plru[2] to the older way of
   // ways 0-1 and ways 2-3.
   always_ff @(posedge clk) begin
     for (int s = 0; s < SETS; s++) begin
       if (!rst_n_int) begin
+        present[s]  <= '0;
         reserved[s] <= '0;
         plru[s]     <= '0;
       end else begin
+        for (int w = 0; w < 4; w++) begin
+          if (update && allocate && update_set == SET_W'(s) && update_way == 2'(w)) begin
+            present[s][w] <= 1'b1;
+          end
+        end
         for (int w = 0; w < 4; w++) begin
           if (update && reserve && update_set == SET_W'(s) && update_way == 2'(w)) begin
             reserved[s][w] <= 1'b1;

@@ -9,7 +9,9 @@ module cache_bank
   input  logic                rst_n,
   input  logic                scan_en,
   input  logic                scan_mode,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [3:0]          scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [3:0]          scan_out,
   input  logic [1:0]          bank_id,
   output logic                sweep_done,
@@ -342,6 +344,7 @@ module cache_bank
   // live line state
   logic [3:0] state_valid [4];
   logic [3:0] state_dirty [4];
+  logic [3:0] state_present;
   logic [3:0] state_reserved;
   logic [2:0] state_plru;
 
@@ -354,7 +357,7 @@ module cache_bank
     match_any = 1'b0;
     match_way = '0;
     for (int w = 3; w >= 0; w--) begin
-      match[w] = tag_rdata[w][45:8] == s1_tag;
+      match[w] = state_present[w] && tag_rdata[w][45:8] == s1_tag;
       if (match[w]) begin
         match_any = 1'b1;
         match_way = 2'(w);
@@ -413,6 +416,7 @@ module cache_bank
     .read_set      (s1_set),
     .read_valid    (state_valid),
     .read_dirty    (state_dirty),
+    .read_present  (state_present),
     .read_reserved (state_reserved),
     .read_plru     (state_plru),
     .update        (s1_advance && s1_use),
@@ -423,6 +427,7 @@ module cache_bank
     .dirty_set     (new_valid),
     .dirty_clear   (dirty_drop),
     .reserve       (s1_alloc),
+    .allocate      (tag_write),
     .fill          (fill_held),
     .fill_set      (fill_held_set),
     .fill_way      (fill_held_way),
