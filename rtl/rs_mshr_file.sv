@@ -315,18 +315,29 @@ module rs_mshr_file
     end
   end
 
-  // Next candidate, round robin after the loaded one among the entries that
-  // were already done, and an entry completing now only after all of them
+  // Next candidate, round robin among the entries that were already done,
+  // and an entry completing now only after all of them
   logic [ENTRIES-1:0] wait_vec;
   logic [ENTRIES-1:0] wait_above;
   logic [ENTRIES-1:0] wait_pick;
   logic               wait_found;
 
+  logic [ENTRIES-1:0] loaded_above;
+
   assign wait_vec   = done_vec & ~cand;
-  assign wait_above = wait_vec & ~((cand - ENTRIES'(1)) | cand);
+  assign wait_above = wait_vec & loaded_above;
   assign wait_found = |wait_vec;
   assign wait_pick  = (|wait_above) ? (wait_above & (~wait_above + ENTRIES'(1)))
                                     : (wait_vec & (~wait_vec + ENTRIES'(1)));
+
+  // Entries above the one last loaded, for the round robin
+  always_ff @(posedge clk) begin
+    if (!rst_n_int) begin
+      loaded_above <= '0;
+    end else if (load_fire) begin
+      loaded_above <= ~((load_onehot - ENTRIES'(1)) | load_onehot);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n_int) begin

@@ -462,6 +462,16 @@ module rs_stack_unit
   // ==========================================================================
 
   logic [RAY_W-1:0] spill_ray;
+  logic             spill_ack_held;
+
+  // The acknowledge is registered before it clears the ray's busy bit
+  always_ff @(posedge clk) begin
+    if (!rst_n_int) begin
+      spill_ack_held <= 1'b0;
+    end else begin
+      spill_ack_held <= spill_ack;
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int r = 0; r < RAYS; r++) begin
@@ -481,7 +491,7 @@ module rs_stack_unit
           count[r] <= 4'd4;
           busy[r]  <= 1'b0;
         end
-        if (spill_ack && spill_ray == RAY_W'(r)) begin
+        if (spill_ack_held && spill_ray == RAY_W'(r)) begin
           busy[r] <= 1'b0;
         end
       end
@@ -526,7 +536,7 @@ module rs_stack_unit
       end
       if (spill_capture || do_resend) begin
         spill_state <= SP_OUT;
-      end else if (spill_ack) begin
+      end else if (spill_ack_held) begin
         spill_state <= SP_IDLE;
       end else if (spill_miss) begin
         spill_state <= SP_WAIT;
@@ -538,18 +548,41 @@ module rs_stack_unit
   // Refill retries
   // ==========================================================================
 
-  logic [RAYS-1:0]  retry_lowest;
-  logic [RAY_W-1:0] retry_first;
-  logic             retry_found;
+  localparam int GROUPS = RAYS / 16;
 
-  // Lowest set bit as a prefix tree, then encoded
-  assign retry_lowest = retry & (~retry + RAYS'(1));
-  assign retry_found  = |retry;
+  logic [RAYS-1:0]   retry_lowest;
+  logic [RAY_W-1:0]  retry_first;
+  logic              retry_found;
+  logic [GROUPS-1:0] group_any;
+  logic [GROUPS-1:0] group_first;
+  logic [3:0]        group_low [GROUPS];
+
+  // Lowest set bit in two levels, sixteen rays and then eight groups
+  for (genvar g = 0; g < GROUPS; g++) begin : g_retry_group
+    logic [15:0] bits;
+    logic [15:0] lowest;
+
+    assign bits         = retry[16*g +: 16];
+    assign lowest       = bits & (~bits + 16'd1);
+    assign group_any[g] = |bits;
+
+    always_comb begin
+      group_low[g] = '0;
+      for (int k = 0; k < 16; k++) begin
+        group_low[g] = group_low[g] | ({4{lowest[k]}} & 4'(k));
+      end
+    end
+
+    assign retry_lowest[16*g +: 16] = {16{group_first[g]}} & lowest;
+  end
+
+  assign group_first = group_any & (~group_any + GROUPS'(1));
+  assign retry_found = |group_any;
 
   always_comb begin
     retry_first = '0;
-    for (int r = 0; r < RAYS; r++) begin
-      retry_first = retry_first | ({RAY_W{retry_lowest[r]}} & RAY_W'(r));
+    for (int g = 0; g < GROUPS; g++) begin
+      retry_first = retry_first | ({RAY_W{group_first[g]}} & {3'(g), group_low[g]});
     end
   end
 
