@@ -330,12 +330,12 @@ module rs_mshr_file
   assign wait_pick  = (|wait_above) ? (wait_above & (~wait_above + ENTRIES'(1)))
                                     : (wait_vec & (~wait_vec + ENTRIES'(1)));
 
-  // Entries above the one last loaded, for the round robin
+  // Entries above the last candidate loaded, for the round robin
   always_ff @(posedge clk) begin
     if (!rst_n_int) begin
       loaded_above <= '0;
-    end else if (load_fire) begin
-      loaded_above <= ~((load_onehot - ENTRIES'(1)) | load_onehot);
+    end else if (load_fire && cand_valid) begin
+      loaded_above <= ~((cand - ENTRIES'(1)) | cand);
     end
   end
 
