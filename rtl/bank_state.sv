@@ -51,19 +51,75 @@ module bank_state
   logic [2:0] plru     [SETS];
 
   // ---------------------------------------------------------------------------
+  // Held update
+  // ---------------------------------------------------------------------------
+
+  // A lookup's update is written one cycle after its compare, which keeps
+  // the tag compare off the enables of the state flops. The read port adds
+  // the held update, so the next lookup still sees it.
+  logic             held;
+  logic [SET_W-1:0] held_set;
+  logic [1:0]       held_way;
+  logic [3:0]       held_valid_set;
+  logic [3:0]       held_valid_clear;
+  logic [3:0]       held_dirty_set;
+  logic [3:0]       held_dirty_clear;
+  logic             held_reserve;
+  logic             held_allocate;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_int) begin
+      held <= 1'b0;
+    end else begin
+      held <= update;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (update) begin
+      held_set         <= update_set;
+      held_way         <= update_way;
+      held_valid_set   <= valid_set;
+      held_valid_clear <= valid_clear;
+      held_dirty_set   <= dirty_set;
+      held_dirty_clear <= dirty_clear;
+      held_reserve     <= reserve;
+      held_allocate    <= allocate;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Read port
   // ---------------------------------------------------------------------------
+
+  wire       bypass     = held && held_set == read_set;
+  wire [3:0] bypass_way = bypass ? 4'b0001 << held_way : 4'b0000;
 
   always_comb begin
     for (int w = 0; w < 4; w++) begin
       read_valid[w] = valid[read_set][w];
       read_dirty[w] = dirty[read_set][w];
+      if (bypass_way[w]) begin
+        read_valid[w] = (read_valid[w] & ~held_valid_clear) | held_valid_set;
+        read_dirty[w] = (read_dirty[w] & ~held_dirty_clear) | held_dirty_set;
+      end
     end
   end
 
-  assign read_present  = present[read_set];
-  assign read_reserved = reserved[read_set];
-  assign read_plru     = plru[read_set];
+  assign read_present  = present[read_set] | (held_allocate ? bypass_way : 4'b0000);
+  assign read_reserved = reserved[read_set] | (held_reserve ? bypass_way : 4'b0000);
+
+  always_comb begin
+    read_plru = plru[read_set];
+    if (bypass) begin
+      read_plru[0] = !held_way[1];
+      if (held_way[1]) begin
+        read_plru[2] = !held_way[0];
+      end else begin
+        read_plru[1] = !held_way[0];
+      end
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Sector state
@@ -78,9 +134,9 @@ module bank_state
       for (int w = 0; w < 4; w++) begin
         automatic logic [3:0] v = valid[s][w];
         automatic logic [3:0] d = dirty[s][w];
-        if (update && update_set == SET_W'(s) && update_way == 2'(w)) begin
-          v = (v & ~valid_clear) | valid_set;
-          d = (d & ~dirty_clear) | dirty_set;
+        if (held && held_set == SET_W'(s) && held_way == 2'(w)) begin
+          v = (v & ~held_valid_clear) | held_valid_set;
+          d = (d & ~held_dirty_clear) | held_dirty_set;
         end
         if (fill && fill_set == SET_W'(s) && fill_way == 2'(w)) begin
           v = v | fill_mask;
@@ -114,23 +170,23 @@ module bank_state
         plru[s]     <= '0;
       end else begin
         for (int w = 0; w < 4; w++) begin
-          if (update && allocate && update_set == SET_W'(s) && update_way == 2'(w)) begin
+          if (held && held_allocate && held_set == SET_W'(s) && held_way == 2'(w)) begin
             present[s][w] <= 1'b1;
           end
         end
         for (int w = 0; w < 4; w++) begin
-          if (update && reserve && update_set == SET_W'(s) && update_way == 2'(w)) begin
+          if (held && held_reserve && held_set == SET_W'(s) && held_way == 2'(w)) begin
             reserved[s][w] <= 1'b1;
           end else if (release_way && release_set == SET_W'(s) && release_index == 2'(w)) begin
             reserved[s][w] <= 1'b0;
           end
         end
-        if (update && update_set == SET_W'(s)) begin
-          plru[s][0] <= !update_way[1];
-          if (update_way[1]) begin
-            plru[s][2] <= !update_way[0];
+        if (held && held_set == SET_W'(s)) begin
+          plru[s][0] <= !held_way[1];
+          if (held_way[1]) begin
+            plru[s][2] <= !held_way[0];
           end else begin
-            plru[s][1] <= !update_way[0];
+            plru[s][1] <= !held_way[0];
           end
         end
       end

@@ -61,6 +61,7 @@ module bank_writeback_buffer
   logic [SECTOR_W-1:0] addr_next [DEPTH];
   logic [255:0]        data_next [DEPTH];
   logic [DEPTH-1:0]    data_load;
+  logic                ready_head;
 
   // The port and the shift each get their own copy of the send flag, so the
   // port flop drives only the port.
@@ -117,6 +118,10 @@ module bank_writeback_buffer
         end
       end
     end
+
+    // Reservations land behind every taken entry, so the head is ready or not
+    // before they are made. Sending on this keeps the lookup off the credits.
+    ready_head = ready_next[0];
 
     // reservations at the tail
     for (int i = 0; i < DEPTH; i++) begin
@@ -183,7 +188,7 @@ module bank_writeback_buffer
   // ---------------------------------------------------------------------------
 
   logic [1:0] credits;
-  wire        send = ready_next[0] && credits != 2'd0;
+  wire        send = ready_head && credits != 2'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n_int) begin
