@@ -1,5 +1,5 @@
 // ============================================================================
-// bank_stack_queue.sv : two-entry holding register for ray-state lookups
+// bank_stack_queue.sv : three-entry holding register for ray-state lookups
 // ============================================================================
 
 module bank_stack_queue
@@ -18,7 +18,7 @@ module bank_stack_queue
   input  logic [255:0]        push_data,
 
   output logic                head_valid,
-  output logic                head_index,
+  output logic [1:0]          head_index,
   output logic [1:0]          head_kind,
   output logic [RAY_W-1:0]    head_ray,
   output logic [SECTOR_W-1:0] head_addr,
@@ -27,13 +27,15 @@ module bank_stack_queue
 
   // a spill leaves its entry when written or when it misses
   input  logic                write_release,
-  input  logic                write_index,
+  input  logic [1:0]          write_index,
   input  logic                miss_release,
-  input  logic                miss_index,
+  input  logic [1:0]          miss_index,
   output logic [255:0]        spill_data,
 
   output logic                credit
 );
+
+  localparam int DEPTH = 3;
 
   wire rst_n_int = rst_n | scan_mode;
 
@@ -41,33 +43,43 @@ module bank_stack_queue
   // Entry fields
   // ---------------------------------------------------------------------------
 
-  logic [1:0]          valid;
-  logic [1:0]          issued;
-  logic                older;
-  logic [1:0]          kind  [2];
-  logic [RAY_W-1:0]    ray   [2];
-  logic [SECTOR_W-1:0] addr  [2];
-  logic [63:0]         entry [2];
-  logic [255:0]        data  [2];
+  logic [DEPTH-1:0]    valid;
+  logic [1:0]          kind  [DEPTH];
+  logic [RAY_W-1:0]    ray   [DEPTH];
+  logic [SECTOR_W-1:0] addr  [DEPTH];
+  logic [63:0]         entry [DEPTH];
+  logic [255:0]        data  [DEPTH];
 
-  wire push_index = valid[0];
+  // A push takes the lowest free entry. Credits keep one free.
+  logic [1:0] push_index;
+
+  always_comb begin
+    push_index = 2'd0;
+    for (int i = DEPTH - 1; i >= 0; i--) begin
+      if (!valid[i]) begin
+        push_index = 2'(i);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (push_valid) begin
-      kind[push_index]  <= push_kind;
-      ray[push_index]   <= push_ray;
-      addr[push_index]  <= push_addr;
-      entry[push_index] <= push_entry;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (push_valid && push_index == 2'(i)) begin
+        kind[i]  <= push_kind;
+        ray[i]   <= push_ray;
+        addr[i]  <= push_addr;
+        entry[i] <= push_entry;
+      end
     end
   end
 
   // spill data, one gated register per entry
-  for (genvar i = 0; i < 2; i++) begin : g_data
+  for (genvar i = 0; i < DEPTH; i++) begin : g_data
     logic data_clk;
 
     clock_gate u_data_gate (
       .clk         (clk),
-      .enable      (push_valid && push_index == 1'(i) && push_kind == KIND_SPILL),
+      .enable      (push_valid && push_index == 2'(i) && push_kind == KIND_SPILL),
       .test_enable (scan_en),
       .gated_clk   (data_clk)
     );
@@ -87,69 +99,82 @@ module bank_stack_queue
   // Issue order
   // ---------------------------------------------------------------------------
 
-  wire older_ready = valid[older] && !issued[older];
-  wire newer_ready = valid[!older] && !issued[!older];
+  // Entries that wait for issue, oldest first
+  logic [1:0] order [DEPTH];
+  logic [1:0] waiting;
 
-  assign head_valid = older_ready || newer_ready;
-  assign head_index = older_ready ? older : !older;
+  assign head_valid = waiting != 2'd0;
+  assign head_index = order[0];
   assign head_kind  = kind[head_index];
   assign head_ray   = ray[head_index];
   assign head_addr  = addr[head_index];
   assign head_entry = entry[head_index];
 
-  // A spill keeps its entry until its data is written, later entries do not.
-  wire       issue_free = issue && head_kind != KIND_SPILL;
-  logic [1:0] free;
-  logic [1:0] valid_next;
+  wire       shift        = issue && head_valid;
+  wire [1:0] waiting_kept = waiting - {1'b0, shift};
 
-  always_comb begin
-    free = '0;
-    if (issue_free) begin
-      free[head_index] = 1'b1;
-    end
-    if (write_release) begin
-      free[write_index] = 1'b1;
-    end
-    if (miss_release) begin
-      free[miss_index] = 1'b1;
-    end
-    valid_next = valid & ~free;
-    if (push_valid) begin
-      valid_next[push_index] = 1'b1;
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (push_valid && waiting_kept == 2'(i)) begin
+        order[i] <= push_index;
+      end else if (shift && i < DEPTH - 1) begin
+        order[i] <= order[i + 1];
+      end
     end
   end
 
   // ---------------------------------------------------------------------------
-  // State and credits
+  // Release and credits
   // ---------------------------------------------------------------------------
 
+  // A spill keeps its entry until its data is written or it misses, other
+  // kinds leave at issue.
+  wire issue_free = shift && head_kind != KIND_SPILL;
+
+  logic [DEPTH-1:0] free;
+
+  always_comb begin
+    free = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (issue_free && head_index == 2'(i)) begin
+        free[i] = 1'b1;
+      end
+      if (write_release && write_index == 2'(i)) begin
+        free[i] = 1'b1;
+      end
+      if (miss_release && miss_index == 2'(i)) begin
+        free[i] = 1'b1;
+      end
+    end
+  end
+
+  // The issue arrives late, so it only selects between two counts.
   logic [1:0] owed;
-  wire  [1:0] freed      = {1'b0, free[0]} + {1'b0, free[1]};
-  wire  [2:0] owed_total = {1'b0, owed} + {1'b0, freed};
+  wire  [1:0] owed_early = owed + {1'b0, write_release} + {1'b0, miss_release};
 
   always_ff @(posedge clk) begin
     if (!rst_n_int) begin
-      valid  <= '0;
-      issued <= '0;
-      older  <= 1'b0;
-      owed   <= '0;
-      credit <= 1'b0;
+      valid   <= '0;
+      waiting <= '0;
+      owed    <= '0;
+      credit  <= 1'b0;
     end else begin
-      valid <= valid_next;
-      for (int i = 0; i < 2; i++) begin
-        if (push_valid && push_index == 1'(i)) begin
-          issued[i] <= 1'b0;
-        end else if (issue && head_index == 1'(i)) begin
-          issued[i] <= 1'b1;
+      for (int i = 0; i < DEPTH; i++) begin
+        if (push_valid && push_index == 2'(i)) begin
+          valid[i] <= 1'b1;
+        end else if (free[i]) begin
+          valid[i] <= 1'b0;
         end
       end
-      if (push_valid) begin
-        older <= valid_next[!push_index] ? !push_index : push_index;
-      end else if (!valid_next[older]) begin
-        older <= !older;
+      waiting <= waiting_kept + {1'b0, push_valid};
+      credit  <= issue_free || owed_early != 2'd0;
+      if (issue_free) begin
+        owed <= owed_early;
+      end else if (owed_early != 2'd0) begin
+        owed <= owed_early - 2'd1;
+      end else begin
+        owed <= owed_early;
       end
-      credit <= owed_total != 3'd0;
-      owed   <= 2'(owed_total - {2'b0, owed_total != 3'd0});
     end
   end
 

@@ -176,7 +176,7 @@ module cache_bank
   );
 
   logic                sq_head_valid;
-  logic                sq_head_index;
+  logic [1:0]          sq_head_index;
   logic [1:0]          sq_head_kind;
   logic [RAY_W-1:0]    sq_head_ray;
   logic [SECTOR_W-1:0] sq_head_addr;
@@ -184,8 +184,8 @@ module cache_bank
   logic                sq_issue;
   logic                spill_written;
   logic                spill_missed;
-  logic                s1_sq_index;
-  logic                s2_sq_index;
+  logic [1:0]          s1_sq_index;
+  logic [1:0]          s2_sq_index;
   logic [255:0]        spill_data;
 
   bank_stack_queue u_stack_queue (
