@@ -77,11 +77,14 @@ module bank_response_fifo
   wire [1:0] count      = {1'b0, valid[0]} + {1'b0, valid[1]} + {1'b0, valid[2]};
   wire [1:0] count_next = count - {1'b0, take} + {1'b0, push};
 
+  // rsp_valid repeats valid[0], so that the port flop has no other load.
   always_ff @(posedge clk) begin
     if (!rst_n_int) begin
-      valid <= '0;
+      valid     <= '0;
+      rsp_valid <= 1'b0;
     end else begin
-      valid <= {count_next == 2'd3, count_next >= 2'd2, count_next != 2'd0};
+      valid     <= {count_next == 2'd3, count_next >= 2'd2, count_next != 2'd0};
+      rsp_valid <= count_next != 2'd0;
     end
   end
 
@@ -97,7 +100,6 @@ module bank_response_fifo
   // Port
   // ---------------------------------------------------------------------------
 
-  assign rsp_valid = valid[0];
   assign {rsp_ray, rsp_pop, rsp_entry, rsp_node} = entry[0];
 
 endmodule

@@ -62,6 +62,9 @@ module bank_writeback_buffer
   logic [255:0]        data_next [DEPTH];
   logic [DEPTH-1:0]    data_load;
   logic                ready_head;
+  logic                kind_head;
+  logic [RAY_W-1:0]    ray_head;
+  logic [SECTOR_W-1:0] addr_head;
 
   // The port and the shift each get their own copy of the send flag, so the
   // port flop drives only the port.
@@ -122,6 +125,9 @@ module bank_writeback_buffer
     // Reservations land behind every taken entry, so the head is ready or not
     // before they are made. Sending on this keeps the lookup off the credits.
     ready_head = ready_next[0];
+    kind_head  = kind_next[0];
+    ray_head   = ray_next[0];
+    addr_head  = addr_next[0];
 
     // reservations at the tail
     for (int i = 0; i < DEPTH; i++) begin
@@ -226,9 +232,16 @@ module bank_writeback_buffer
     end
   end
 
-  assign rd_kind = kind[0];
-  assign rd_ray  = ray[0];
-  assign rd_addr = addr[0];
+  // The port registers repeat the head entry, which also feeds the shift and
+  // the line search.
+  always_ff @(posedge clk) begin
+    if (send) begin
+      rd_kind <= kind_head;
+      rd_ray  <= ray_head;
+      rd_addr <= addr_head;
+    end
+  end
+
   assign rd_data = data[0];
 
 endmodule

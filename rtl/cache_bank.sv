@@ -523,16 +523,10 @@ module cache_bank
   logic [1:0]          s2_way;
   logic [1:0]          s2_kind;
   logic [RAY_W-1:0]    s2_ray;
-  logic [SECTOR_W-1:0] s2_addr;
+  logic [SET_W-1:0]    s2_set;
+  logic [1:0]          s2_sector;
   logic [63:0]         s2_entry;
-  logic [MSHR_W-1:0]   s2_mshr;
-  logic                s2_ack_ok;
-  logic                s2_ack_hit;
-  logic                s2_buffer_hit;
   logic                rsp_room;
-
-  wire [SET_W-1:0] s2_set    = s2_addr[8:4];
-  wire [1:0]       s2_sector = s2_addr[1:0];
 
   wire access_victim0  = s2_victim0;
   wire access_victim1  = !s2_victim0 && s2_victim1;
@@ -556,12 +550,9 @@ module cache_bank
       s2_way            <= target_way;
       s2_kind           <= s1_kind;
       s2_ray            <= s1_ray;
-      s2_addr           <= s1_addr;
+      s2_set            <= s1_set;
+      s2_sector         <= s1_sector;
       s2_entry          <= s1_entry;
-      s2_mshr           <= s1_mshr;
-      s2_ack_ok         <= alloc_ok;
-      s2_ack_hit        <= match_any;
-      s2_buffer_hit     <= buffer_hit;
       s2_sq_index       <= s1_sq_index;
     end
   end
@@ -595,16 +586,21 @@ module cache_bank
     end
   end
 
-  assign alloc_ack_mshr = s2_mshr;
-  assign alloc_ack_ok   = s2_ack_ok;
-  assign alloc_ack_way  = s2_way;
-  assign alloc_ack_hit  = s2_ack_hit;
-
-  assign miss_kind  = s2_kind;
-  assign miss_ray   = s2_ray;
-  assign miss_addr  = s2_addr;
-  assign miss_entry = s2_entry;
-  assign miss_wb    = s2_buffer_hit;
+  // Port registers
+  // These repeat stage 2 fields so that each drives its port alone.
+  always_ff @(posedge clk) begin
+    if (s1_advance) begin
+      alloc_ack_mshr <= s1_mshr;
+      alloc_ack_ok   <= alloc_ok;
+      alloc_ack_way  <= target_way;
+      alloc_ack_hit  <= match_any;
+      miss_kind      <= s1_kind;
+      miss_ray       <= s1_ray;
+      miss_addr      <= s1_addr;
+      miss_entry     <= s1_entry;
+      miss_wb        <= buffer_hit;
+    end
+  end
 
   // data macro ports
   wire       access_node = access_victim0 ? 1'b0 : (access_victim1 ? 1'b1 : s2_sector[1]);
@@ -716,7 +712,11 @@ module cache_bank
     end
   end
 
-  assign spill_ack_ray = s3_ray;
+  always_ff @(posedge clk) begin
+    if (spill_written) begin
+      spill_ack_ray <= s2_ray;
+    end
+  end
 
   wire [511:0] node_rdata = {data_rdata[3], data_rdata[2], data_rdata[1], data_rdata[0]};
 
