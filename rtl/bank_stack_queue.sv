@@ -35,7 +35,7 @@ module bank_stack_queue
   output logic                credit
 );
 
-  localparam int DEPTH = 3;
+  localparam int DEPTH = 4;
 
   wire rst_n_int = rst_n | scan_mode;
 
@@ -101,9 +101,9 @@ module bank_stack_queue
 
   // Entries that wait for issue, oldest first
   logic [1:0] order [DEPTH];
-  logic [1:0] waiting;
+  logic [2:0] waiting;
 
-  assign head_valid = waiting != 2'd0;
+  assign head_valid = waiting != 3'd0;
   assign head_index = order[0];
   assign head_kind  = kind[head_index];
   assign head_ray   = ray[head_index];
@@ -111,11 +111,11 @@ module bank_stack_queue
   assign head_entry = entry[head_index];
 
   wire       shift        = issue && head_valid;
-  wire [1:0] waiting_kept = waiting - {1'b0, shift};
+  wire [2:0] waiting_kept = waiting - {2'b0, shift};
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (push_valid && waiting_kept == 2'(i)) begin
+      if (push_valid && waiting_kept == 3'(i)) begin
         order[i] <= push_index;
       end else if (shift && i < DEPTH - 1) begin
         order[i] <= order[i + 1];
@@ -149,8 +149,8 @@ module bank_stack_queue
   end
 
   // The issue arrives late, so it only selects between two counts.
-  logic [1:0] owed;
-  wire  [1:0] owed_early = owed + {1'b0, write_release} + {1'b0, miss_release};
+  logic [2:0] owed;
+  wire  [2:0] owed_early = owed + {2'b0, write_release} + {2'b0, miss_release};
 
   always_ff @(posedge clk) begin
     if (!rst_n_int) begin
@@ -166,12 +166,12 @@ module bank_stack_queue
           valid[i] <= 1'b0;
         end
       end
-      waiting <= waiting_kept + {1'b0, push_valid};
-      credit  <= issue_free || owed_early != 2'd0;
+      waiting <= waiting_kept + {2'b0, push_valid};
+      credit  <= issue_free || owed_early != 3'd0;
       if (issue_free) begin
         owed <= owed_early;
-      end else if (owed_early != 2'd0) begin
-        owed <= owed_early - 2'd1;
+      end else if (owed_early != 3'd0) begin
+        owed <= owed_early - 3'd1;
       end else begin
         owed <= owed_early;
       end

@@ -216,6 +216,8 @@ module ray_state
   logic [3:0]        retry_group_mask;
   logic [4:0]        retry_group_high;
   logic              free_any;
+  logic              walk_active;
+  logic [LINE_W-1:0] walk_line;
 
   rs_mshr_file #(
     .ENTRIES (MSHR_ENTRIES)
@@ -276,7 +278,9 @@ module ray_state
     .l2rd_way          (l2rd_way),
     .fill_valid        (fill_valid),
     .fill_mshr         (fill_mshr),
-    .fill_sector       (fill_sector)
+    .fill_sector       (fill_sector),
+    .walk_active       (walk_active),
+    .walk_line         (walk_line)
   );
 
   // ==========================================================================
@@ -304,7 +308,6 @@ module ray_state
     end
   end
 
-  logic             walk_active;
   logic [RAY_W-1:0] walk_record_addr;
   logic             wait_nonempty;
   logic [RAY_W-1:0] wait_ray;
@@ -387,6 +390,7 @@ module ray_state
     .issue_ray         (walk_ray),
     .issue_addr        (walk_addr),
     .walk_active       (walk_active),
+    .walk_line         (walk_line),
     .record_addr       (walk_record_addr),
     .wait_release      (release_read),
     .wait_nonempty     (wait_nonempty),

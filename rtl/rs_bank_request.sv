@@ -49,28 +49,28 @@ module rs_bank_request
   assign rst_n_int = rst_n | scan_mode;
 
   // ==========================================================================
-  // Credits, two per bank
+  // Credits, four per bank
   // ==========================================================================
 
-  logic [3:0][1:0] credit;
-  logic [3:0][1:0] credit_next;
+  logic [3:0][2:0] credit;
+  logic [3:0][2:0] credit_next;
   logic [3:0]      spend;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      credit_next[b] = credit[b] + {1'b0, brq_credit[b]} - {1'b0, spend[b]};
+      credit_next[b] = credit[b] + {2'b0, brq_credit[b]} - {2'b0, spend[b]};
     end
   end
 
   // The test for a free credit is registered with the count
   always_ff @(posedge clk) begin
     if (!rst_n_int) begin
-      credit     <= {4{2'd2}};
+      credit     <= {4{3'd4}};
       bank_ready <= 4'b1111;
     end else begin
       for (int b = 0; b < 4; b++) begin
         credit[b]     <= credit_next[b];
-        bank_ready[b] <= (credit_next[b] != 2'd0);
+        bank_ready[b] <= (credit_next[b] != 3'd0);
       end
     end
   end

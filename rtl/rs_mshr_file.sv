@@ -79,7 +79,11 @@ module rs_mshr_file
   // Fill notice
   input  logic                     fill_valid,
   input  logic [MSHR_W-1:0]        fill_mshr,
-  input  logic [1:0]               fill_sector
+  input  logic [1:0]               fill_sector,
+
+  // Line under walk
+  input  logic                     walk_active,
+  input  logic [LINE_W-1:0]        walk_line
 );
 
   logic rst_n_int;
@@ -184,7 +188,9 @@ module rs_mshr_file
   end
 
   assign any_live = |live_match;
-  assign any_done = |done_match;
+  // A line under walk counts as done. A second MSHR on it would reserve the
+  // way again, and the walk's release would then free the way under it.
+  assign any_done = (|done_match) | (walk_active & (walk_line == miss_line));
 
   // The fail splice owns the wait list for its cycle, so the miss waits.
   logic act;

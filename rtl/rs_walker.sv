@@ -41,6 +41,7 @@ module rs_walker
 
   // Ray record read port
   output logic              walk_active,
+  output logic [LINE_W-1:0] walk_line,
   output logic [RAY_W-1:0]  record_addr,
 
   // Wait list release
@@ -129,6 +130,7 @@ module rs_walker
   // The record is read one cycle ahead of the issue, so the address follows
   // the pointer select directly instead of the cur register.
   assign walk_active = active;
+  assign walk_line   = line;
   always_comb begin
     if (load_fire) begin
       record_addr = load_head;
