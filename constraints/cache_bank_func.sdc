@@ -61,7 +61,7 @@ set_input_delay  {*}$core -min 0   [get_ports {rsp_take}]
 
 # registered outputs
 set registered_out [get_ports -filter {direction == output && name !~ scan_out*} *]
-set_output_delay {*}$core -max 835 $registered_out
+set_output_delay {*}$core -max 760 $registered_out
 set_output_delay {*}$core -min 0   $registered_out
 
 # synchronized reset from the top
@@ -73,5 +73,5 @@ set_input_delay  {*}$core -min 0   [get_ports rst_n]
 # so that they stay timed without an exception.
 set_input_delay  {*}$core -max 600 [get_ports scan_in*]
 set_input_delay  {*}$core -min 0   [get_ports scan_in*]
-set_output_delay {*}$core -max 835 [get_ports scan_out*]
+set_output_delay {*}$core -max 760 [get_ports scan_out*]
 set_output_delay {*}$core -min 0   [get_ports scan_out*]

@@ -61,7 +61,7 @@ set_input_delay  {*}$core -min 0   [get_ports {rsp_take}]
 
 # registered outputs
 set registered_out [get_ports -filter {direction == output && name !~ scan_out*} *]
-set_output_delay {*}$core -max 835 $registered_out
+set_output_delay {*}$core -max 760 $registered_out
 set_output_delay {*}$core -min 0   $registered_out
 
 # synchronized reset from the top

@@ -74,12 +74,17 @@ register. The shares are given in the table below.
 ===================================  ===========  ===========  ============
 Path                                 Launch (ps)  Top (ps)     Capture (ps)
 ===================================  ===========  ===========  ============
-partition register to partition      200          400          435
+partition register to partition      275          325          435
 top register to partition            (in top)     600          435
-partition register to top register   200          835          (in top)
-partition to top and back (takes)    200          550          285
+partition register to top register   275          760          (in top)
+partition to top and back (takes)    275          475          285
 synchronized reset to partition      (in top)     400          635
 ===================================  ===========  ===========  ============
+
+The launch share is 275 ps. A dedicated port register and the inverter that
+follows the kit's inverted-output flops take 95 ps at the slow corner before any
+wire, and placement adds an output buffer, so a 200 ps share missed by about
+80 ps in the bank's first layout estimate.
 
 A partition's SDC holds the partition to its own share, and gives the rest of
 the cycle to the outside as a port delay. The values that follow are used at
@@ -89,7 +94,7 @@ does not follow the period.
 ====================================================  ==========  ===============
 Partition ports                                       Delay (ps)  Kind
 ====================================================  ==========  ===============
-outputs (launched from registers), ``scan_out``       835         output
+outputs (launched from registers), ``scan_out``       760         output
 inputs through the top's routing, ``scan_in``         600         input
 ``rsp_take`` (bank), ``ersp_take``, ``l2rd_ready``    750         input
 ``rst_n`` (already synchronized by the top)           400         input

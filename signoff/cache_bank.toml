@@ -45,7 +45,7 @@ output_ns = [0.0, 5.5]
 [[timing.port]]
 name      = "*"
 input_ns  = [0.0, 0.600]
-output_ns = [0.0, 0.835]
+output_ns = [0.0, 0.760]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5.0
 
