@@ -220,6 +220,24 @@ module node_cache_tb;
   a_read_form: assert property (@(posedge clk) disable iff (!checks_on)
     l2req_valid && !l2req_write |-> l2req_mask != 4'd0 && l2req_addr[1:0] == 2'd0);
 
+  // Every L2 read serves a ray that waits for that line, or a spilled sector.
+  function automatic bit line_wanted(logic [44:0] line, logic [3:0] mask);
+    for (int ray = 0; ray < RAYS; ray++)
+      if (u_checker.waiting[ray] && u_checker.waiting_node[ray][51:7] == line)
+        return 1;
+    for (int sector = 0; sector < 4; sector++)
+      if (mask[sector] && !is_spill_sector({line, 2'(sector)}))
+        return 0;
+    return 1;
+  endfunction
+
+  always @(negedge clk) begin
+    #(period_ns / 8.0);
+    if (checks_on && l2req_valid && l2req_ready && !l2req_write && !line_wanted(l2req_addr[46:2], l2req_mask))
+      report_error($sformatf("L2 read of line %h, which no waiting request or spill needs",
+                             {l2req_addr[46:2], 7'd0}));
+  end
+
   // --------------------------------------------------------------------------
   // Request helpers
   // --------------------------------------------------------------------------
@@ -267,9 +285,10 @@ module node_cache_tb;
   task automatic hang(string message);
     int listed;
     report_error(message);
-    $display("hang: edge %0d, ready %b, %0d requests queued, %0d fill beats pending, response credits in use %0d and %0d, L2 credits %0d",
-             cycle, trv0_ready, u_driver.backlog(), u_l2.pending_beats(), u_checker.in_use[0],
-             u_checker.in_use[1], u_l2.credits);
+    $display("hang: edge %0d, ready %b, %0d requests queued, response credits in use %0d and %0d",
+             cycle, trv0_ready, u_driver.backlog(), u_checker.in_use[0], u_checker.in_use[1]);
+    $display("hang: L2 request valid %b, L2 credits %0d, %0d fill beats pending, fill ready %b, last fill at edge %0d",
+             l2req_valid, u_l2.credits, u_l2.pending_beats(), l2fill_ready, u_l2.last_fill_edge);
     listed = 0;
     for (int ray = 0; ray < RAYS && listed < 8; ray++)
       if (u_checker.waiting[ray]) begin
@@ -620,6 +639,8 @@ module node_cache_tb;
 
   task automatic test_workload();
     int unsigned nodes_start;
+    int unsigned stalled_start;
+    int unsigned empty_start;
     int unsigned requests_start [4];
     int unsigned fetches;
     int unsigned total;
@@ -639,6 +660,8 @@ module node_cache_tb;
 
     wait_cycles(WARMUP_CYCLES);
     nodes_start = u_checker.node_responses;
+    stalled_start = u_driver.stalled_cycles;
+    empty_start = u_driver.empty_cycles;
     for (int op = 0; op < 4; op++)
       requests_start[op] = u_checker.requests[op];
     wait_cycles(WINDOW_CYCLES);
@@ -653,6 +676,8 @@ module node_cache_tb;
              u_checker.requests[OP_POP] - requests_start[OP_POP]);
     $display("workload: %0d L2 reads, %0d fill beats, longest response %0d cycles",
              u_l2.reads, u_l2.fill_beats, u_checker.latency_max);
+    $display("workload: ports held by ready %0d cycles, nothing to send %0d cycles",
+             u_driver.stalled_cycles - stalled_start, u_driver.empty_cycles - empty_start);
     $display("FIGURE fetch_rate %0.3f", rate);
     if (share < 0.92)
       report_error($sformatf("trace has %0.1f%% FETCH, under 92%%", 100.0 * share));
@@ -1114,28 +1139,23 @@ module node_cache_tb;
     u_l2.latency_min = 16;
     u_l2.latency_max = 40;
     random_cold_percent = 30;
-    traffic_mode = MODE_RANDOM;
     for (int step = 0; step < 3; step++) begin
       int unsigned writes_before;
 
       // fetch traffic goes on while the stacks are emptied
+      traffic_mode = MODE_RANDOM;
       stack_enabled = 0;
-      start_random(64, RAYS - 1);
-      for (int ray = 0; ray < 64; ray++)
-        random_agent[ray] = 0;
+      start_random(0, RAYS - 1);
       wait_cycles(100);
-      for (int ray = 0; ray < 64; ray++) begin
-        if (busy[ray])
-          wait_ray(ray);
+      for (int ray = 0; ray < RAYS; ray++) begin
         send(ray, OP_RELEASE);
         random_size[ray] = 0;
       end
       wait_cycles(300);
 
-      // new base, then an APB reset one to three APB cycles later
+      // new base, then an APB reset none to two APB cycles later
       write_spill_base(bases[step]);
       stack_enabled = 1;
-      start_random(0, 63);
       repeat (step) @(posedge apb_pclk);
       apb_reset(3);
 
@@ -1147,16 +1167,14 @@ module node_cache_tb;
       // the core keeps the base it was given
       writes_before = u_l2.writes;
       wait_cycles(1500);
-      for (int ray = 0; ray < 64; ray++)
+      for (int ray = 0; ray < RAYS; ray++)
         random_agent[ray] = 0;
       wait_all();
       thrash_all(40 + 5 * step);
       if (u_l2.writes == writes_before)
         report_error("no spill was written back after the APB reset");
-      pop_all(0, 63);
+      pop_all(0, RAYS - 1);
     end
-    for (int ray = 0; ray < RAYS; ray++)
-      random_agent[ray] = 0;
     drain();
   endtask
 

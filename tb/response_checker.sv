@@ -38,6 +38,12 @@ module response_checker
 
   real quarter_ns = 0.25;
 
+  // +trace=RAY prints that ray's requests, responses and stack
+  int trace_ray = -1;
+
+  initial
+    void'($value$plusargs("trace=%d", trace_ray));
+
   // --------------------------------------------------------------------------
   // Stack model
   // --------------------------------------------------------------------------
@@ -131,6 +137,10 @@ module response_checker
     int unsigned edge_number;
     edge_number = cycle + 1;
     requests[op]++;
+    if (ray == trace_ray)
+      $display("trace %0d: port %0d takes %s %h (on chip %0d, spilled %0d)", edge_number, port,
+               op == OP_FETCH ? "FETCH" : op == OP_POP ? "POP" : op == OP_PUSH ? "PUSH" : "RELEASE",
+               data, count[ray], depth[ray]);
     if (!accept_seen) begin
       accept_seen = 1;
       first_accept_edge = edge_number;
@@ -179,6 +189,9 @@ module response_checker
     logic [511:0] node_expected;
     completion_t  done;
     responses[port]++;
+    if (ray == trace_ray)
+      $display("trace %0d: port %0d answers pop %b empty %b entry %h node word 0 %h", cycle + 1, port,
+               pop_flag, empty, entry, node[63:0]);
     if (!waiting[ray]) begin
       report_error($sformatf("port %0d: response for ray %0d, which has no FETCH or POP outstanding",
                              port, ray));

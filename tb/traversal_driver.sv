@@ -31,6 +31,8 @@ module traversal_driver
   bit       accepted [2];
 
   int  idle_percent = 0;
+  int unsigned stalled_cycles = 0;
+  int unsigned empty_cycles   = 0;
   bit  single_port  = 0;
   bit  enabled      = 1;
 
@@ -88,6 +90,10 @@ module traversal_driver
     #(quarter_ns * 0.5);
     accepted[0] = rst_n && slot_full[0] && trv0_ready;
     accepted[1] = rst_n && slot_full[1] && trv1_ready;
+    if ((slot_full[0] || slot_full[1]) && !trv0_ready)
+      stalled_cycles++;
+    if (!slot_full[0] && !slot_full[1])
+      empty_cycles++;
   end
 
   initial begin
