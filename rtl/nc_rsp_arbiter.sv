@@ -58,21 +58,21 @@ module nc_rsp_arbiter
 
   always_comb begin
     logic [1:0] found;
-    logic [2:0] index;
+    logic [3:0] index;
 
     found      = 2'd0;
     grant      = 5'b0;
     grant_port = 5'b0;
     last_index = pointer;
     for (int i = 0; i < 5; i++) begin
-      index = pointer + i[2:0];
-      if (index >= 3'd5)
-        index = index - 3'd5;
-      if (request_padded[index] && found < limit) begin
-        grant[index]      = 1'b1;
-        grant_port[index] = (found == 2'd0) ? first_port : 1'b1;
-        last_index        = index;
-        found             = found + 2'd1;
+      index = {1'b0, pointer} + 4'(i);
+      if (index >= 4'd5)
+        index = index - 4'd5;
+      if (request_padded[index[2:0]] && found < limit) begin
+        grant[index[2:0]]      = 1'b1;
+        grant_port[index[2:0]] = (found == 2'd0) ? first_port : 1'b1;
+        last_index             = index[2:0];
+        found                  = found + 2'd1;
       end
     end
   end
