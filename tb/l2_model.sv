@@ -37,6 +37,7 @@ module l2_model
   int latency_max    = 24;
   int fill_idle      = 0;
   bit hold_fills     = 0;
+  bit hold_refills   = 0;
   bit shuffle        = 1;
 
   // --------------------------------------------------------------------------
@@ -167,6 +168,10 @@ module l2_model
   // Drive
   // --------------------------------------------------------------------------
 
+  function automatic bit eligible(beat_t beat);
+    return beat.due <= cycle && !(hold_refills && is_spill_sector(beat.address));
+  endfunction
+
   always @(negedge clk) begin
     if (!rst_n) begin
       clear();
@@ -187,17 +192,17 @@ module l2_model
         int pick;
         pick = -1;
         for (int index = 0; index < beats.size() && pick < 0; index++)
-          if (beats[index].due <= cycle)
+          if (eligible(beats[index]))
             pick = index;
         if (pick >= 0 && shuffle) begin
           int ready_count;
           ready_count = 0;
           for (int index = 0; index < beats.size(); index++)
-            if (beats[index].due <= cycle)
+            if (eligible(beats[index]))
               ready_count++;
           pick = random_below(ready_count);
           for (int index = 0; index < beats.size(); index++)
-            if (beats[index].due <= cycle) begin
+            if (eligible(beats[index])) begin
               if (pick == 0) begin
                 pick = index;
                 break;

@@ -608,6 +608,7 @@ module node_cache_tb;
     u_checker.credit_mode[0] = 0;
     u_checker.credit_mode[1] = 0;
     u_l2.hold_fills = 0;
+    u_l2.hold_refills = 0;
     u_l2.ready_percent = 100;
     wait_all(limit);
     waited = 0;
@@ -827,22 +828,24 @@ module node_cache_tb;
     foreach (refill_rays[index])
       repeat (4)
         pop_wait(refill_rays[index]);
-    u_l2.hold_fills = 1;
+    // A waiting stack operation holds the stack queue for every ray, so
+    // the rays take their turn while their refill is held.
     foreach (refill_rays[index]) begin
       int ray;
       ray = refill_rays[index];
+      reads_before = u_l2.spill_reads;
+      u_l2.hold_refills = 1;
       send(ray, OP_POP, 64'd0, PORT_0);
       send(ray, OP_PUSH, make_entry(tree_address(1)), PORT_1);
       send(ray, OP_PUSH, make_entry(tree_address(2)));
+      wait_ray(ray);
+      send(ray, OP_POP);
+      wait_cycles(60);
+      u_l2.hold_refills = 0;
+      wait_ray(ray);
+      if (u_l2.spill_reads == reads_before)
+        report_error($sformatf("the refill of ray %0d hit, so it was never outstanding", ray));
     end
-    foreach (refill_rays[index])
-      wait_ray(refill_rays[index]);
-    foreach (refill_rays[index])
-      send(refill_rays[index], OP_POP);
-    wait_cycles(60);
-    u_l2.hold_fills = 0;
-    foreach (refill_rays[index])
-      wait_ray(refill_rays[index]);
     pop_all(0, RAYS - 1);
 
     // overflow past sixteen spilled sectors
@@ -1094,6 +1097,8 @@ module node_cache_tb;
     traffic_mode = MODE_RANDOM;
     start_random(0, RAYS - 1);
     wait_cycles(1500);
+    for (int waited = 0; waited < 300 && u_l2.pending_beats() == 0; waited++)
+      tick();
     if (u_l2.pending_beats() == 0)
       report_error("no fill in flight when the core reset came");
 
