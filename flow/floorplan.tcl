@@ -48,8 +48,9 @@ global_connect
 # ----------------------------------------------------------------------------
 check_macros
 check_supplies
-check_power_grid -net VDD -floorplanning
-check_power_grid -net VSS -floorplanning
+foreach net {VDD VSS} {
+    check_power_grid -net $net -floorplanning {*}$power_grid_check
+}
 
 report_design_area
 write_db  $out_dir/1_floorplan.odb

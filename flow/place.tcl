@@ -38,6 +38,22 @@ report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $r
 report_failing_paths -format tsv -file $reports/place_failing.tsv
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
 
+# Threshold mix of the logic cells (taps and macros left out)
+set mix {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+    regexp {_ASAP7_75t_(\w+)$} [$master getName] -> vt
+    dict incr mix $vt
+}
+set logic [tcl::mathop::+ {*}[dict values $mix]]
+dict for {vt count} $mix {
+    puts [format "threshold %-2s %6d cells %5.1f%%" $vt $count [expr {100.0 * $count / $logic}]]
+}
+
+# A trial global route of a copy tells whether the placement will route.
+check_routability -allow_congestion -report_file $reports/place_congestion.rpt
+
 write_db      $out_dir/3_place.odb
 write_def     $out_dir/3_place.def
 write_verilog $out_dir/3_place.v

@@ -99,11 +99,86 @@ proc check_supplies {} {
 # ----------------------------------------------------------------------------
 # Every endpoint constrained
 # ----------------------------------------------------------------------------
+# An asynchronous input is bounded by set_max_delay alone, which the timer's
+# own set-up check still lists as a port without delay and an unconstrained
+# endpoint. Such an item passes when a bounded path leads from or to it.
+proc bounded {kind name} {
+    if {$kind eq "port"} {
+        set objects [get_ports -quiet $name]
+        set option -from
+    } else {
+        set objects [concat [get_pins -quiet $name] [get_ports -quiet $name]]
+        set option -to
+    }
+    if {![llength $objects]} {
+        return 0
+    }
+    with_output_to_variable paths {report_checks $option $objects -format end}
+    regexp {\(MET\)|\(VIOLATED\)} $paths
+}
+
 proc check_constraints {} {
     with_output_to_variable report {check_setup -verbose}
-    if {[string trim $report] ne ""} {
-        puts $report
-        error "check_constraints: timing set-up is incomplete"
+    set faults {}
+    set kind ""
+    foreach line [split $report "\n"] {
+        if {[regexp {^Warning: .*missing set_input_delay} $line]} {
+            set kind port
+        } elseif {[regexp {^Warning: .*unconstrained endpoint} $line]} {
+            set kind endpoint
+        } elseif {[regexp {^Warning: } $line]} {
+            set kind other
+            lappend faults $line
+        } elseif {[regexp {^\s+(\S+)$} $line -> name]} {
+            if {$kind eq "other" || ![bounded $kind $name]} {
+                lappend faults "$kind $name"
+            }
+        }
+    }
+    if {[llength $faults]} {
+        puts [join [lrange $faults 0 49] "\n"]
+        error "check_constraints: [llength $faults] items unconstrained"
     }
     puts "check_constraints: every endpoint constrained"
+}
+
+# ----------------------------------------------------------------------------
+# Rows
+# ----------------------------------------------------------------------------
+# Keeps the parts of each row that lie inside one of the boxes {x0 y0 x1 y1}
+# (um), so that no cell can be placed elsewhere. The boxes must not overlap.
+proc keep_rows_within {boxes} {
+    set block [ord::get_db_block]
+    set kept 0
+    foreach row [$block getRows] {
+        set box     [$row getBBox]
+        set site    [$row getSite]
+        set step    [$row getSpacing]
+        set name    [$row getName]
+        set orient  [$row getOrient]
+        set origin_x [$box xMin]
+        set bottom  [$box yMin]
+        set top     [$box yMax]
+        set pieces {}
+        foreach keep $boxes {
+            lassign [lmap value $keep {dbu $value}] x0 y0 x1 y1
+            if {$bottom < $y0 || $top > $y1} continue
+            set first [expr {max($origin_x, $x0)}]
+            set last  [expr {min([$box xMax], $x1)}]
+            set first [expr {$origin_x + (($first - $origin_x + $step - 1) / $step) * $step}]
+            set count [expr {($last - $first) / $step}]
+            if {$count > 0} {
+                lappend pieces [list $first $count]
+            }
+        }
+        odb::dbRow_destroy $row
+        set index 0
+        foreach piece $pieces {
+            lassign $piece x count
+            odb::dbRow_create $block ${name}_$index $site $x $bottom $orient HORIZONTAL $count $step
+            incr index
+            incr kept
+        }
+    }
+    puts "keep_rows_within: $kept row pieces kept"
 }

@@ -92,6 +92,8 @@ foreach bterm [$block getBTerms] {
     set box [$bterm getBBox]
     lappend free_ports [list $index [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin]]
 }
+# Domains take the free ports in index order, as scan_chains lists them.
+set free_ports [lsort -integer -index 0 $free_ports]
 
 # ----------------------------------------------------------------------------
 # Flops by domain

@@ -6,8 +6,8 @@
 # Floorplan
 # ----------------------------------------------------------------------------
 set site          asap7sc7p5t
-set die_width     164.000
-set die_height     97.000
+set die_width     172.044
+set die_height    107.190
 set core_margin   1.080
 set macro_halo    1.000
 set tap_cell      TAPCELL_ASAP7_75t_R
@@ -24,6 +24,7 @@ set pin_layers    {M3 M5}
 # Power grid
 # ----------------------------------------------------------------------------
 set pdn_script    flow/pdn.tcl
+set power_grid_check {}
 set strap_layers  {M5 M6}
 set strap_width   {0.120 0.288}
 set strap_spacing {0.072 0.096}
