@@ -215,7 +215,9 @@ module rs_mshr_file
   assign bits_node  = miss_addr[1];
   assign bits_pop   = (miss_kind == KIND_POP);
 
-  assign record_write = act & !miss_is_refill & ((miss_kind == KIND_POP) | act_park);
+  // Every node miss writes its record, since a refused allocation later
+  // moves the whole list onto the wait list, which reads it.
+  assign record_write = act & !miss_is_refill;
   assign record_ray   = miss_ray;
   assign record_data  = (miss_kind == KIND_POP) ? miss_entry
                                                 : {12'd0, miss_addr, 5'd0};
