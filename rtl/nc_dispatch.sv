@@ -19,6 +19,8 @@ module nc_dispatch
   input  logic [1:0]        head0_op,
   input  logic [63:0]       head0_data,
   output logic              head0_take,
+  input  logic              next0_valid,
+  input  logic [2:0]        next0_stamp,
 
   input  logic              head1_valid,
   input  logic [2:0]        head1_stamp,
@@ -26,6 +28,8 @@ module nc_dispatch
   input  logic [1:0]        head1_op,
   input  logic [63:0]       head1_data,
   output logic              head1_take,
+  input  logic              next1_valid,
+  input  logic [2:0]        next1_stamp,
 
   // Bank new-request queues
   output logic [1:0]        pq_valid [4],
@@ -71,12 +75,14 @@ module nc_dispatch
   logic [6:0]  young_ray;
   logic [1:0]  young_op;
   logic [63:0] young_data;
+  logic [2:0]  young_stamp;
 
   assign old_valid   = head0_valid | head1_valid;
   assign old_ray     = port0_older ? head0_ray  : head1_ray;
   assign old_op      = port0_older ? head0_op   : head1_op;
   assign old_data    = port0_older ? head0_data : head1_data;
   assign young_valid = head0_valid & head1_valid;
+  assign young_stamp = port0_older ? head1_stamp : head0_stamp;
   assign young_ray   = port0_older ? head1_ray  : head0_ray;
   assign young_op    = port0_older ? head1_op   : head0_op;
   assign young_data  = port0_older ? head1_data : head0_data;
@@ -110,6 +116,19 @@ module nc_dispatch
   assign stq_one = stq_count != 3'd0;
   assign stq_two = stq_count >= 3'd2;
 
+  // Entry behind the older head
+  // When the heads were accepted on different edges, the older port can hold
+  // a second request that is still older than the younger head. The younger
+  // head must then wait, or the two would reach their queue out of order.
+  logic       behind_valid;
+  logic [2:0] behind_diff;
+  logic       behind_first;
+
+  assign behind_valid = port0_older ? next0_valid : next1_valid;
+  assign behind_diff  = young_stamp - (port0_older ? next0_stamp : next1_stamp);
+  assign behind_first = behind_valid & (behind_diff < 3'd4)
+                      & ~((behind_diff == 3'd0) & ~port0_older);
+
   // Grants in acceptance order
   logic old_go;
   logic young_go;
@@ -117,7 +136,7 @@ module nc_dispatch
 
   assign same_dest = (old_stack == young_stack) & (old_stack | (old_bank == young_bank));
   assign old_go    = old_valid & (old_stack ? stq_one : pq_one[old_bank]);
-  assign young_go  = old_go & young_valid
+  assign young_go  = old_go & young_valid & ~behind_first
                    & (same_dest ? (young_stack ? stq_two : pq_two[young_bank])
                                 : (young_stack ? stq_one : pq_one[young_bank]));
 

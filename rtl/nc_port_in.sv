@@ -22,6 +22,10 @@ module nc_port_in (
   output logic [63:0] head_data,
   input  logic        head_take,
 
+  // Entry behind the head
+  output logic        next_valid,
+  output logic [2:0]  next_stamp,
+
   // At most two requests held after this edge
   output logic        room
 );
@@ -42,6 +46,9 @@ module nc_port_in (
   assign head_valid = (skid_count != 2'd0) | in_valid;
   assign head_entry = (skid_count != 2'd0) ? skid_entry[0] : in_entry;
   assign {head_stamp, head_ray, head_op, head_data} = head_entry;
+
+  assign next_valid = (skid_count == 2'd2) | ((skid_count == 2'd1) & in_valid);
+  assign next_stamp = (skid_count == 2'd2) ? skid_entry[1][ENTRY_W-1 -: 3] : in_entry[ENTRY_W-1 -: 3];
 
   // Moves between the input register and the skid buffer
   logic accept;

@@ -170,12 +170,16 @@ module node_cache
   logic [1:0]  head0_op;
   logic [63:0] head0_data;
   logic        head0_take;
+  logic        next0_valid;
+  logic [2:0]  next0_stamp;
   logic        head1_valid;
   logic [2:0]  head1_stamp;
   logic [6:0]  head1_ray;
   logic [1:0]  head1_op;
   logic [63:0] head1_data;
   logic        head1_take;
+  logic        next1_valid;
+  logic [2:0]  next1_stamp;
 
   // Ready is one flop for both ports
   always_ff @(posedge clk) begin
@@ -203,6 +207,8 @@ module node_cache
     .head_op    (head0_op),
     .head_data  (head0_data),
     .head_take  (head0_take),
+    .next_valid (next0_valid),
+    .next_stamp (next0_stamp),
     .room       (port_room[0])
   );
 
@@ -221,6 +227,8 @@ module node_cache
     .head_op    (head1_op),
     .head_data  (head1_data),
     .head_take  (head1_take),
+    .next_valid (next1_valid),
+    .next_stamp (next1_stamp),
     .room       (port_room[1])
   );
 
@@ -251,12 +259,16 @@ module node_cache
     .head0_op    (head0_op),
     .head0_data  (head0_data),
     .head0_take  (head0_take),
+    .next0_valid (next0_valid),
+    .next0_stamp (next0_stamp),
     .head1_valid (head1_valid),
     .head1_stamp (head1_stamp),
     .head1_ray   (head1_ray),
     .head1_op    (head1_op),
     .head1_data  (head1_data),
     .head1_take  (head1_take),
+    .next1_valid (next1_valid),
+    .next1_stamp (next1_stamp),
     .pq_valid    (pq_valid),
     .pq_ray0     (pq_ray0),
     .pq_addr0    (pq_addr0),
