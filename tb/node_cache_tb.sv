@@ -784,6 +784,22 @@ module node_cache_tb;
     pop_wait(2, PORT_1);
     pop_wait(2, PORT_0);
 
+    // pairs of pushes for one ray in one cycle, among fetches that miss
+    for (int round = 0; round < 4; round++) begin
+      for (int ray = 0; ray < RAYS; ray++) begin
+        int other;
+        other = (ray + 64) % RAYS;
+        send(ray, OP_PUSH, make_entry(tree_address(ray)), PORT_0);
+        send(ray, OP_PUSH, make_entry(tree_address(ray + 128)), PORT_1);
+        if (!busy[ray])
+          send(ray, OP_FETCH, {12'd0, RANDOM_BASE + 52'(random_below(8192)) * 52'd64});
+        if (!busy[other])
+          send(other, OP_FETCH, {12'd0, RANDOM_BASE + 52'(random_below(8192)) * 52'd64});
+      end
+      wait_all();
+    end
+    pop_all(0, RAYS - 1);
+
     // every ray spills, one to four sectors
     for (int round = 0; round < 24; round++)
       for (int ray = 0; ray < RAYS; ray++)
