@@ -6,8 +6,8 @@
 # Floorplan
 # ----------------------------------------------------------------------------
 set site          asap7sc7p5t
-set die_width     166.212
-set die_height    107.190
+set die_width     160.488
+set die_height    111.510
 set core_margin   1.080
 set macro_halo    1.000
 set stack_channel 20.000

@@ -1,0 +1,37 @@
+====
+Runs
+====
+
+Each run below decided something about the layout, and each has a record
+beside this file with its reports, the cause and the fix. Timing is at the
+slow corner (SS, 0.63 V, 100 C) with the constraints of ``constraints/``:
+5% derates, 32 ps setup uncertainty, ideal clocks before the tree. Hold is
+not repaired before the clock tree, and nothing is routed yet, so hold and
+DRC are not run. Overflow is that of the trial global route of the placed
+design, as the share of the die above the router's easy capacity.
+
+The runs are listed in the table below. Area is the placed area of cells,
+taps and macros, with the core utilization in brackets.
+
+===== ============ ========= ================== ========== ========== ======== ================ ========= =====================
+Run   Level        Commit    Stage reached      WNS (ps)   TNS (ps)   Hold     Overflow         DRC       Area (um2)
+===== ============ ========= ================== ========== ========== ======== ================ ========= =====================
+r01   cache_bank   21a01d0   placement          +58.4      0          not run  1%, routes       not run   9,755 (54.7%)
+r02   ray_state    21a01d0   placement          +41.8      0          not run  2%, routes       not run   9,180 (53.3%)
+r03   node_cache   7b559b8   floorplan, failed  not run    not run    not run  not run          not run   not run
+r04   node_cache   7b559b8   global placement,  not run    not run    not run  not run          not run   not run
+                             failed
+r05   node_cache   7b559b8   placement, failed  -411.8     -42,454    not run  not run          not run   not run
+                             (after global)
+r06   node_cache   7b559b8   placement          -51.9      -206.9     not run  4%, routes       not run   98,267 (30.5%)
+r07   cache_bank   7b559b8   placement          +19.5      0          not run  0%, routes       not run   10,350 (54.6%)
+r07   ray_state    7b559b8   placement          +43.1      0          not run  3%, routes       not run   9,194 (53.1%)
+r07   node_cache   7b559b8   placement          -70.8      -212.0     not run  3%, routes       not run   102,714 (30.6%)
+===== ============ ========= ================== ========== ========== ======== ================ ========= =====================
+
+Runs r01 and r02 ran the flow of commit 21a01d0 in the shared working tree,
+whose RTL then held edits that were not yet committed. Runs r03 to r06 ran
+the top's scripts as they were being written, which commit 7b559b8 holds
+with their fixes, on partitions placed from the same working tree. Run r07 ran all three levels
+from a clean export of commit 7b559b8 with the outlines of
+``doc/floorplan.rst``, section 1.
