@@ -642,6 +642,7 @@ module node_cache_tb;
     int unsigned nodes_start;
     int unsigned stalled_start;
     int unsigned empty_start;
+    int unsigned reads_start;
     int unsigned requests_start [4];
     int unsigned fetches;
     int unsigned total;
@@ -663,6 +664,7 @@ module node_cache_tb;
     nodes_start = u_checker.node_responses;
     stalled_start = u_driver.stalled_cycles;
     empty_start = u_driver.empty_cycles;
+    reads_start = u_l2.reads;
     for (int op = 0; op < 4; op++)
       requests_start[op] = u_checker.requests[op];
     wait_cycles(WINDOW_CYCLES);
@@ -675,8 +677,9 @@ module node_cache_tb;
     $display("workload: %0d requests in the window, %0.1f%% FETCH, %0d PUSH, %0d POP",
              total, 100.0 * share, u_checker.requests[OP_PUSH] - requests_start[OP_PUSH],
              u_checker.requests[OP_POP] - requests_start[OP_POP]);
-    $display("workload: %0d L2 reads, %0d fill beats, longest response %0d cycles",
-             u_l2.reads, u_l2.fill_beats, u_checker.latency_max);
+    $display("workload: %0d L2 reads in the window (%0.1f%% of requests), longest response %0d cycles",
+             u_l2.reads - reads_start, 100.0 * real'(u_l2.reads - reads_start) / real'(total),
+             u_checker.latency_max);
     $display("workload: ports held by ready %0d cycles, nothing to send %0d cycles",
              u_driver.stalled_cycles - stalled_start, u_driver.empty_cycles - empty_start);
     $display("FIGURE fetch_rate %0.3f", rate);
