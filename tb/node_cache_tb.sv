@@ -987,8 +987,81 @@ module node_cache_tb;
     wait_all();
 
     test_refill_behind_writeback();
+    test_two_parked();
+    test_spill_state_kept();
     test_wait_list();
     drain();
+  endtask
+
+  // A pop whose node and refill both miss, with other rays joining each
+  // miss and pushes of the same ray arriving while both are outstanding.
+  task automatic test_two_parked();
+    logic [51:0] line_a;
+    int unsigned reads_before;
+
+    // rays 5 and 6 spill into one line of bank 1, set 0
+    line_a = COLD_BASE + 52'h200_0000;
+    u_l2.latency_min = 10;
+    u_l2.latency_max = 20;
+    warm_tree();
+    push_series(5, 4);
+    push_series(6, 4);
+    send(5, OP_PUSH, make_entry(line_a));
+    send(6, OP_PUSH, make_entry(tree_address(9)));
+    push_series(5, 4);
+    push_series(6, 4);
+    wait_all();
+    wait_cycles(60);
+    thrash_set(1, 0, 60, 40);
+    wait_all();
+    warm_tree();
+    repeat (4) begin
+      pop_wait(5);
+      pop_wait(6);
+    end
+
+    reads_before = u_l2.spill_reads;
+    u_l2.hold_fills = 1;
+    send(5, OP_POP, 64'd0, PORT_0);
+    send(6, OP_POP, 64'd0, PORT_1);
+    send(5, OP_PUSH, make_entry(tree_address(10)));
+    send(5, OP_PUSH, make_entry(tree_address(11)));
+    send(20, OP_FETCH, {12'd0, line_a});
+    wait_cycles(60);
+    u_l2.hold_fills = 0;
+    wait_all();
+    if (u_l2.spill_reads - reads_before < 2)
+      report_error("the refills of rays 5 and 6 did not both miss");
+    pop_all(5, 6);
+  endtask
+
+  // A fill into a line keeps the valid and dirty state of sectors that
+  // other rays spilled into it, one after another, while the fill was open.
+  task automatic test_spill_state_kept();
+    int unsigned writes_before;
+
+    // rays 32, 33 and 34 spill into sectors 0 to 2 of one line of bank 0, set 2
+    push_series(32, 9);
+    wait_all();
+    wait_cycles(60);
+    thrash_set(0, 2, 70, 40);
+    wait_all();
+    push_series(33, 9);
+    push_series(34, 9);
+    wait_all();
+    wait_cycles(60);
+    warm_tree();
+    repeat (5)
+      pop_wait(32);
+    wait_all();
+
+    writes_before = u_l2.writes;
+    thrash_set(0, 2, 75, 40);
+    wait_all();
+    if (u_l2.writes - writes_before < 2)
+      report_error($sformatf("evicting the line wrote back %0d sectors, expected those of rays 33 and 34",
+                             u_l2.writes - writes_before));
+    pop_all(32, 34);
   endtask
 
   // a refill must wait for the writeback of its sector, queued behind a
