@@ -12,13 +12,18 @@ commit 7b559b8 and from the specification, section 11.
 1 Partition Outlines
 ====================
 
-A partition's core holds its cells and macros at the specification's
-utilization (54% for the bank, 52% for ``ray_state``). The cell area is that
+A partition's core holds its placed cells and macros at the
+specification's utilization (54% for the bank, 52% for ``ray_state``). The
+cell area is that
 of the synthesized netlist with the extra width of the scan flops added,
 since every flop is swapped for its scan twin (SDFHx1 is 0.073 um2 larger
 than DFFHQNx1) before placement. Taps and end caps count as cells, and the
-macros count with the area of their abstracts. The derivation is given in
-the table below.
+macros count with the area of their abstracts. Placement then adds buffers
+and larger sizes: 1.2% of the area in the bank and 2.1% in ``ray_state``,
+whose wide MSHR selects take most of its repair. The bank's core is sized to
+its target at the floorplan, and ``ray_state``'s to 51.5%, so that both stay
+within a point of the target from the floorplan to the placed design. The
+derivation is given in the table below.
 
 ============================== ============ ============
 Item                           cache_bank   ray_state
@@ -30,11 +35,11 @@ scan flops, extra area (um2)   508.9        596.8
 taps and end caps (um2)        82.3         67.3
 macro area (um2)               5,890.4      3,170.2
 area in the core (um2)         10,231       9,004
-utilization                    54.0%        52.0%
-core area (um2)                18,942.9     17,313.2
-core W x H (um)                173.232 x    158.328 x
+utilization at the floorplan   54.0%        51.5%
+core area (um2)                18,942.9     17,484.4
+core W x H (um)                173.232 x    159.894 x
                                109.350      109.350
-die W x H (um)                 175.392 x    160.488 x
+die W x H (um)                 175.392 x    162.054 x
                                111.510      111.510
 ============================== ============ ============
 

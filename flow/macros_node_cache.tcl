@@ -42,6 +42,7 @@ set slots [list \
 foreach {inst x y orient} $slots {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
     $inst setPlacementStatus FIRM
+    add_keepout $inst $macro_halo
 }
 
 # ----------------------------------------------------------------------------

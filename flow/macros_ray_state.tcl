@@ -53,8 +53,5 @@ foreach inst [concat $stack_macros $record_macros] {
 # ----------------------------------------------------------------------------
 # A hard blockage one halo wide around each macro keeps cells off its pins.
 foreach inst [concat $stack_macros $record_macros] {
-    set box [$inst getBBox]
-    odb::dbBlockage_create $block \
-        [expr {[$box xMin] - [dbu $macro_halo]}] [expr {[$box yMin] - [dbu $macro_halo]}] \
-        [expr {[$box xMax] + [dbu $macro_halo]}] [expr {[$box yMax] + [dbu $macro_halo]}]
+    add_keepout $inst $macro_halo
 }

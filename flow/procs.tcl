@@ -24,6 +24,14 @@ proc macros_of {master} {
     lmap pair [lsort -dictionary -index 0 $found] {lindex $pair 1}
 }
 
+# A hard placement blockage one halo wide around a macro or partition
+proc add_keepout {inst halo} {
+    set box [$inst getBBox]
+    odb::dbBlockage_create [ord::get_db_block] \
+        [expr {[$box xMin] - [dbu $halo]}] [expr {[$box yMin] - [dbu $halo]}] \
+        [expr {[$box xMax] + [dbu $halo]}] [expr {[$box yMax] + [dbu $halo]}]
+}
+
 proc master_size {master} {
     set cell [[ord::get_db] findMaster $master]
     list [microns [$cell getWidth]] [microns [$cell getHeight]]
