@@ -234,11 +234,11 @@ module l2_model
     #(quarter_ns * 0.5);
     if (!rst_n) begin
       reset_cycles++;
-      if (reset_cycles > 6)
+      if (reset_cycles >= 4)
         reset_acted = 1;
-      if (reset_cycles > 6 && l2req_valid)
+      if (reset_cycles >= 4 && l2req_valid)
         report_error("L2 request valid during core reset");
-      if (reset_cycles > 6 && l2fill_ready)
+      if (reset_cycles >= 4 && l2fill_ready)
         report_error("fill ready high during core reset");
     end else begin
       reset_cycles = 0;

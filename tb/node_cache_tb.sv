@@ -261,6 +261,10 @@ module node_cache_tb;
     request.op   = op;
     request.data = data;
     request.port = port;
+    if (op == OP_FETCH) begin
+      request.data[63:52] = 12'(random32());
+      request.data[5:0]   = 6'(random32());
+    end
     if (op == OP_FETCH || op == OP_POP) begin
       if (busy[ray])
         report_error($sformatf("bench: ray %0d given a second FETCH or POP", ray));
@@ -477,15 +481,26 @@ module node_cache_tb;
     end
   endfunction
 
-  task automatic wait_ready(int limit = 400);
-    int waited;
-    waited = 0;
-    while (!trv0_ready && waited < limit) begin
+  // Ready and fill ready rise together, at most 40 edges after the first
+  // edge at which rst_n is high.
+  localparam int READY_LIMIT = 40;
+
+  task automatic wait_ready();
+    int edges;
+    edges = 0;
+    tick();
+    while (!trv0_ready && edges < 4 * READY_LIMIT) begin
+      if (l2fill_ready)
+        report_error("fill ready rose before traversal ready");
       tick();
-      waited++;
+      edges++;
     end
     if (!trv0_ready)
-      report_error($sformatf("traversal ready still low %0d cycles after reset", limit));
+      hang($sformatf("traversal ready still low %0d edges after reset", edges));
+    if (!l2fill_ready)
+      report_error("traversal ready rose before fill ready");
+    if (edges > READY_LIMIT)
+      report_error($sformatf("ready rose %0d edges after reset, later than %0d", edges, READY_LIMIT));
   endtask
 
   // Both resets are applied off the clock edges, as a pin reset can be.
@@ -1198,7 +1213,15 @@ module node_cache_tb;
     traffic_mode = MODE_IDLE;
     for (int ray = 0; ray < RAYS; ray++)
       random_agent[ray] = 0;
-    core_reset(20);
+    base = {base[51:32], 16'h789A, 16'd0};
+    fork
+      core_reset(40);
+      begin
+        repeat (4) @(posedge clk);
+        u_apb.write_ok(REG_SPILL_BASE_LO, {base[31:16], 16'd0});
+        core_spill_base = base;
+      end
+    join
     first_ray = 0;
     send(first_ray, OP_FETCH, {12'd0, cold_line(900)});
     wait_ready();
@@ -1207,7 +1230,8 @@ module node_cache_tb;
       report_error($sformatf("first request taken at edge %0d, ready rose at edge %0d",
                              u_checker.first_accept_edge, u_checker.first_ready_edge));
 
-    // stacks were cleared, registers kept
+    // stacks were cleared, registers kept, the base written in reset in force
+    wait_config_idle();
     for (int ray = 1; ray < 16; ray++)
       send(ray, OP_POP);
     wait_all();
@@ -1230,8 +1254,12 @@ module node_cache_tb;
   // Run: APB reset alone
   // --------------------------------------------------------------------------
 
+  // A base written less than four APB cycles before the reset may or may
+  // not reach the core, so spills are accepted at either base, which are
+  // both kept away from the default.
   task automatic test_apb_reset();
-    logic [51:0] bases [3] = '{52'h5_0000_0000, 52'h0_9870_0000, 52'h2_0040_0000};
+    logic [51:0] settled [3] = '{52'h5_0000_0000, 52'h0_9870_0000, 52'h2_0040_0000};
+    logic [51:0] bases   [3] = '{52'h6_0010_0000, 52'h1_2340_0000, 52'h3_0000_0000};
 
     u_l2.latency_min = 16;
     u_l2.latency_max = 40;
@@ -1250,7 +1278,12 @@ module node_cache_tb;
       end
       wait_cycles(300);
 
-      // new base, then an APB reset none to two APB cycles later
+      // a base the core surely holds, then a new one and an APB reset one
+      // to three APB cycles later
+      write_spill_base(settled[step]);
+      wait_config_idle();
+      spill_base_other = settled[step];
+      spill_base_other_valid = 1;
       write_spill_base(bases[step]);
       stack_enabled = 1;
       repeat (step) @(posedge apb_pclk);
@@ -1261,7 +1294,7 @@ module node_cache_tb;
       u_apb.read_expect(REG_SPILL_BASE_LO, 32'd0);
       u_apb.read_expect(REG_STATUS, 32'd0, 32'h0001_7F01);
 
-      // the core keeps the base it was given
+      // the core keeps one of the two bases, never the default
       writes_before = u_l2.writes;
       wait_cycles(1500);
       for (int ray = 0; ray < RAYS; ray++)
@@ -1271,6 +1304,7 @@ module node_cache_tb;
       if (u_l2.writes == writes_before)
         report_error("no spill was written back after the APB reset");
       pop_all(0, RAYS - 1);
+      spill_base_other_valid = 0;
     end
     drain();
   endtask

@@ -118,8 +118,11 @@ package node_cache_tb_pkg;
   // Shared scoreboard state
   // --------------------------------------------------------------------------
 
-  // spill base that the core is expected to use
-  logic [51:0] core_spill_base = SPILL_BASE_RESET;
+  // spill base that the core is expected to use, and another that it may
+  // hold instead after an APB reset
+  logic [51:0] core_spill_base        = SPILL_BASE_RESET;
+  logic [51:0] spill_base_other       = SPILL_BASE_RESET;
+  bit          spill_base_other_valid = 0;
 
   // Every spilled version of a sector, so that a writeback can be matched.
   // A released stack leaves dirty sectors behind, so an older version may

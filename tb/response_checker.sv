@@ -88,6 +88,8 @@ module response_checker
         sector[64*k +: 64] = onchip[ray][k];
       spilled[ray][depth[ray]] = sector;
       record_spill(spill_sector(core_spill_base, ray, depth[ray]), sector);
+      if (spill_base_other_valid)
+        record_spill(spill_sector(spill_base_other, ray, depth[ray]), sector);
       for (int k = 0; k < 4; k++)
         onchip[ray][k] = onchip[ray][k + 4];
       count[ray] = 4;
@@ -272,9 +274,9 @@ module response_checker
     if (!rst_n) begin
       // outputs are judged only once the reset has reached the logic
       reset_cycles++;
-      if (reset_cycles > 6 && (trv0_ready || trv1_ready))
+      if (reset_cycles >= 4 && (trv0_ready || trv1_ready))
         report_error("traversal ready high during core reset");
-      if (reset_cycles > 6 && (rsp0_valid || rsp1_valid))
+      if (reset_cycles >= 4 && (rsp0_valid || rsp1_valid))
         report_error("response valid during core reset");
       clear_model();
       in_use[0] = 0;
@@ -282,7 +284,7 @@ module response_checker
       ready_seen = 0;
       accept_seen = 0;
       checking = 0;
-      if (reset_cycles > 6)
+      if (reset_cycles >= 4)
         reset_acted = 1;
     end else begin
       reset_cycles = 0;
