@@ -35,6 +35,8 @@ report_tns
 report_design_area
 report_checks -path_delay max -group_path_count 20 -format end > $reports/place_endpoints.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $reports/place_paths.rpt
+report_checks -path_delay max -from [all_registers -clock_pins] -to [all_registers -data_pins] \
+    -group_path_count 5 -fields {slew cap fanout} > $reports/place_register_paths.rpt
 report_failing_paths -format tsv -file $reports/place_failing.tsv
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
 

@@ -27,11 +27,14 @@ r06   node_cache   7b559b8   placement          -51.9      -206.9     not run  4
 r07   cache_bank   7b559b8   placement          +19.5      0          not run  0%, routes       not run   10,350 (54.6%)
 r07   ray_state    7b559b8   placement          +43.1      0          not run  3%, routes       not run   9,194 (53.1%)
 r07   node_cache   7b559b8   placement          -70.8      -212.0     not run  3%, routes       not run   102,714 (30.6%)
+r08   cache_bank   79a94f8   placement          +19.5      0          not run  0%, routes       not run   10,350 (54.6%)
+r08   ray_state    79a94f8   placement          +49.7      0          not run  3%, routes       not run   9,203 (52.6%)
+r08   node_cache   79a94f8   placement          -40.0      -114.7     not run  3%, routes       not run   103,002 (30.7%)
 ===== ============ ========= ================== ========== ========== ======== ================ ========= =====================
 
 Runs r01 and r02 ran the flow of commit 21a01d0 in the shared working tree,
 whose RTL then held edits that were not yet committed. Runs r03 to r06 ran
 the top's scripts as they were being written, which commit 7b559b8 holds
 with their fixes, on partitions placed from the same working tree. Run r07 ran all three levels
-from a clean export of commit 7b559b8 with the outlines of
-``doc/floorplan.rst``, section 1.
+from a clean export of commit 7b559b8, and r08 from one of commit 79a94f8,
+with the outlines of ``doc/floorplan.rst``, section 1.
