@@ -9,14 +9,22 @@ PARTITIONS := cache_bank ray_state
 LEVELS     := $(PARTITIONS) node_cache
 
 # ----------------------------------------------------------------------------
-# Kit views (ASAP7, slow corner)
+# Kit views (ASAP7)
 # ----------------------------------------------------------------------------
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
 TECH_LEF     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS    := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-CELL_LIBS    := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
-                  $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+
+# $(1) corner letters (SS, TT, FF); the first release of each group
+corner_libs = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+                $(firstword $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*))))
+
+CELL_LIBS_slow    := $(call corner_libs,SS)
+CELL_LIBS_typical := $(call corner_libs,TT)
+CELL_LIBS_fast    := $(call corner_libs,FF)
+CELL_LIBS         := $(CELL_LIBS_slow)
+CORNERS           := slow typical fast
 
 MACROS_cache_bank := fakeram_32x46 fakeram_256x128
 MACROS_ray_state  := fakeram_256x128 fakeram7_128x64
@@ -81,14 +89,18 @@ $(BUILD)/$(1)/2_gpl.odb: $(BUILD)/$(1)/1_floorplan.odb $$($(1)_STAGE) flow/globa
 $(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/2_gpl.odb $$($(1)_STAGE) flow/place.tcl
 	$$(call run_stage,$(1),place,)
 
-$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/3_place.odb $$($(1)_STAGE) flow/views.tcl
-	$$(call run_stage,$(1),views,)
+# Each corner's timing view is written in a session of its own, since a
+# view written with several corners loaded takes the slow clock-to-output.
+$(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/3_place.odb $$($(1)_STAGE) flow/views.tcl
+	$$(call run_stage,$(1),views,VIEW_CORNER=$$* CELL_LIBS="$$(CELL_LIBS_$$*)",views_$$*)
+
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views/$(1)_slow.lib
 
 synth-$(1):     $(BUILD)/$(1)/synth/$(1).v
 floorplan-$(1): $(BUILD)/$(1)/1_floorplan.odb
 gpl-$(1):       $(BUILD)/$(1)/2_gpl.odb
 place-$(1):     $(BUILD)/$(1)/3_place.odb
-views-$(1):     $(BUILD)/$(1)/views/$(1).lef
+views-$(1):     $(BUILD)/$(1)/views/$(1).lef $(foreach corner,$(CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib)
 
 eq-$(1): $(BUILD)/$(1)/2_gpl.odb
 	$$($(1)_ENV) $$(call EQUIV_ENV,$(1)) $$(EQUIV_RUN) $(1) $(BUILD)/$(1)/2_gpl.v
@@ -115,18 +127,19 @@ endef
 EQUIV_ENV = MACRO_LIBS="$(SYNTH_LIBS_$(1))" BLACKBOXES="$(BLACKBOXES_$(1))" RTL_FILES="$(RTL_FILES)" \
             BUILD_DIR=$(BUILD) SYNTH_DIR=$(BUILD)/$(1)/synth CLOCKS="$(CLOCKS_$(1))"
 
-# $(1) level, $(2) stage script, $(3) extra environment
+# $(1) level, $(2) stage script, $(3) extra environment, $(4) log name
 define run_stage
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
-	$($(1)_ENV) $(3) $(PNR_RUN) -log $(BUILD)/$(1)/logs/$(2).log flow/$(2).tcl > /dev/null 2>&1 \
-	    || { tail -30 $(BUILD)/$(1)/logs/$(2).log; false; }
-	$(PNR_CHECK) $(BUILD)/$(1)/logs/$(2).log
+	$($(1)_ENV) $(3) $(PNR_RUN) -log $(BUILD)/$(1)/logs/$(or $(4),$(2)).log flow/$(2).tcl > /dev/null 2>&1 \
+	    || { tail -30 $(BUILD)/$(1)/logs/$(or $(4),$(2)).log; false; }
+	$(PNR_CHECK) $(BUILD)/$(1)/logs/$(or $(4),$(2)).log
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# The top's own synthesis and floorplan wait for the partitions' views.
-$(BUILD)/node_cache/1_floorplan.odb: $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views/$(p).lef)
+# The top's floorplan waits for the partitions' views.
+$(BUILD)/node_cache/1_floorplan.odb: $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views/$(p).lef \
+    $(foreach corner,$(CORNERS),$(BUILD)/$(p)/views/$(p)_$(corner).lib))
 
 # ----------------------------------------------------------------------------
 # Whole levels
@@ -137,12 +150,15 @@ place: $(foreach level,$(LEVELS),place-$(level))
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
+# The top's early run reads the partitions' timing views, so both partitions
+# are placed as far as their views.
 ci:
 	$(SIGNOFF) run signoff/node_cache.toml --only lock,design,bench
 	$(MAKE) gpl-cache_bank
 	$(MAKE) eq-cache_bank
-	$(MAKE) -j3 early-cache_bank early-ray_state early-node_cache
 	python3 scripts/check_floorplan.py
+	$(MAKE) -j2 views-cache_bank views-ray_state
+	$(MAKE) -j3 early-cache_bank early-ray_state early-node_cache
 
 model:
 	$(MAKE) -C model
