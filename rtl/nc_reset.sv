@@ -27,21 +27,20 @@ module nc_reset (
     .q     (rst_sync_n)
   );
 
-  // One distribution flop per partition and one for the top, so each can be
-  // placed beside the logic it resets.
+  // One distribution flop per partition, so each can be placed beside the
+  // logic it resets. The top takes the synchronizer output directly, because
+  // its port flops must be in reset by the third edge after rst_n falls.
   logic [3:0] bank_rst_q;
   logic       ray_rst_q;
-  logic       top_rst_q;
 
   always_ff @(posedge clk) begin
     bank_rst_q <= {4{rst_sync_n}};
     ray_rst_q  <= rst_sync_n;
-    top_rst_q  <= rst_sync_n;
   end
 
   assign bank_rst_n = bank_rst_q;
   assign ray_rst_n  = ray_rst_q;
-  assign top_rst_n  = top_rst_q | scan_mode;
+  assign top_rst_n  = rst_sync_n | scan_mode;
 
   // Start-up
   always_ff @(posedge clk) begin
