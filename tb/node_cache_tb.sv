@@ -1171,9 +1171,11 @@ module node_cache_tb;
     u_l2.fill_idle = 30;
     u_l2.latency_min = 10;
     u_l2.latency_max = 80;
+    u_driver.idle_percent = 20;
     traffic_mode = MODE_RANDOM;
     start_random(0, RAYS - 1);
     wait_cycles(3000);
+    u_driver.idle_percent = 0;
     for (int ray = 0; ray < RAYS; ray++)
       random_agent[ray] = 0;
     $display("credits: L2 stalled %0d cycles, %0d cycles without credit, %0d reads, %0d writes",

@@ -246,7 +246,6 @@ module response_checker
   // 0 returns each credit at once, 1 holds them, 2 returns them at random
   int credit_mode [2];
   int in_use      [2];
-  int in_use_max  [2];
 
   always @(negedge clk) begin
     for (int port = 0; port < 2; port++) begin
@@ -317,8 +316,6 @@ module response_checker
       for (int port = 0; port < 2; port++) begin
         if (in_use[port] > RSP_CREDITS)
           report_error($sformatf("port %0d sent a response without a credit", port));
-        if (in_use[port] > in_use_max[port])
-          in_use_max[port] = in_use[port];
       end
 
       // requests, port 0 first
@@ -347,7 +344,6 @@ module response_checker
     for (int port = 0; port < 2; port++) begin
       credit_mode[port] = 0;
       in_use[port] = 0;
-      in_use_max[port] = 0;
       responses[port] = 0;
     end
     for (int op = 0; op < 4; op++)

@@ -30,11 +30,9 @@ module traversal_driver
   bit       slot_full [2];
   bit       accepted [2];
 
-  int  idle_percent = 0;
+  int          idle_percent   = 0;
   int unsigned stalled_cycles = 0;
   int unsigned empty_cycles   = 0;
-  bit  single_port  = 0;
-  bit  enabled      = 1;
 
   function automatic void send(request_t request);
     pending.push_back(request);
@@ -60,7 +58,7 @@ module traversal_driver
         accepted[port] = 0;
       end
 
-    if (!slot_full[0] && !slot_full[1] && enabled && pending.size() != 0
+    if (!slot_full[0] && !slot_full[1] && pending.size() != 0
         && !random_percent(idle_percent)) begin
       if (pending[0].port == PORT_1) begin
         slot[1] = pending.pop_front();
@@ -68,7 +66,7 @@ module traversal_driver
       end else begin
         slot[0] = pending.pop_front();
         slot_full[0] = 1;
-        if (!single_port && pending.size() != 0 && pending[0].port != PORT_0) begin
+        if (pending.size() != 0 && pending[0].port != PORT_0) begin
           slot[1] = pending.pop_front();
           slot_full[1] = 1;
         end
