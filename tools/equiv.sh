@@ -32,8 +32,9 @@ gatesyn ref --top "$level" $libs $boxes --remove-port scan_out \
 # ----------------------------------------------------------------------------
 # Netlist without the scan outputs
 # ----------------------------------------------------------------------------
-sed -e '/^ *scan_out,$/d' -e '/^ *output \[[0-9]*:0\] scan_out;$/d' \
-    -e '/^ *assign scan_out\[[0-9]*\] = /d' "$netlist" > "$work/in/net.v"
+# The port becomes a plain wire, since buffers of the layout may drive it.
+sed -e '/^ *scan_out,$/d' -e 's/^\( *\)output \(\[[0-9]*:0\] scan_out;\)$/\1wire \2/' \
+    "$netlist" > "$work/in/net.v"
 cp -r "$SYNTH_DIR/stages" "$work/in/stages"
 
 # ----------------------------------------------------------------------------
