@@ -245,6 +245,7 @@ module cache_bank
   logic                s1_alloc;
   logic [1:0]          s1_kind;
   logic                go2;
+  logic                s1_go;
   logic [2:0]          buffer_used;
   logic [1:0]          miss_avail;
 
@@ -272,7 +273,7 @@ module cache_bank
 
   // The tag macros are written at the edge that ends an allocation or spill
   // in stage 1, so nothing is read then.
-  wire slot_open = !sweep_active && !s1_tag_writer && (!s1_valid || go2);
+  wire slot_open = !sweep_active && !s1_tag_writer && (!s1_valid || s1_go);
 
   assign sq_issue    = slot_open && select_sq;
   assign alloc_issue = slot_open && select_alloc;
@@ -328,7 +329,7 @@ module cache_bank
   always_ff @(posedge clk) begin
     if (!rst_n_int) begin
       s1_valid <= 1'b0;
-    end else if (!s1_valid || go2) begin
+    end else if (!s1_valid || s1_go) begin
       s1_valid <= issue;
     end
   end
@@ -401,7 +402,7 @@ module cache_bank
   wire s1_use  = (is_lookup && lookup_hit) || (is_refill && refill_hit) || (is_spill && spill_way)
               || (s1_alloc && alloc_ok);
 
-  wire s1_advance = s1_valid && go2;
+  wire s1_advance = s1_valid && s1_go;
 
   wire [3:0] new_valid = is_spill ? sector_mask : 4'b0000;
   wire [3:0] dirty_drop = tag_write ? 4'b1111 : (is_refill ? sector_mask : 4'b0000);
@@ -528,6 +529,20 @@ module cache_bank
   logic [63:0]         s2_entry;
   logic                rsp_room;
 
+  // Stage 2 holding entry
+  // A node or refill read that finds stage 2 busy waits here, so that a fill
+  // beat taking the data macros costs stage 2 a cycle but not the tag
+  // pipeline. Allocations and spills never wait here, because their victim
+  // reads must be made before a later fill can reuse the way.
+  logic                held_valid;
+  logic                held_response;
+  logic [1:0]          held_way;
+  logic [1:0]          held_kind;
+  logic [RAY_W-1:0]    held_ray;
+  logic [SET_W-1:0]    held_set;
+  logic [1:0]          held_sector;
+  logic [63:0]         held_entry;
+
   wire access_victim0  = s2_victim0;
   wire access_victim1  = !s2_victim0 && s2_victim1;
   wire access_spill    = !s2_victim0 && !s2_victim1 && s2_spill;
@@ -544,8 +559,45 @@ module cache_bank
   assign go2           = !s2_pending || (s2_last && s2_allowed);
   assign spill_written = s2_access && access_spill;
 
+  wire s1_may_hold = !s1_alloc && s1_kind != KIND_SPILL;
+  wire s1_to_s2    = s1_advance && go2 && !held_valid;
+  wire s1_to_held  = s1_advance && !s1_to_s2;
+  wire held_to_s2  = go2 && held_valid;
+
+  assign s1_go = s1_may_hold ? (go2 || !held_valid) : (go2 && !held_valid);
+
   always_ff @(posedge clk) begin
-    if (s1_advance) begin
+    if (!rst_n_int) begin
+      held_valid <= 1'b0;
+    end else if (s1_to_held) begin
+      held_valid <= (is_lookup && lookup_hit) || (is_refill && refill_hit);
+    end else if (held_to_s2) begin
+      held_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s1_to_held) begin
+      held_response <= is_lookup;
+      held_way      <= target_way;
+      held_kind     <= s1_kind;
+      held_ray      <= s1_ray;
+      held_set      <= s1_set;
+      held_sector   <= s1_sector;
+      held_entry    <= s1_entry;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (held_to_s2) begin
+      s2_victim_sectors <= 4'b0000;
+      s2_way            <= held_way;
+      s2_kind           <= held_kind;
+      s2_ray            <= held_ray;
+      s2_set            <= held_set;
+      s2_sector         <= held_sector;
+      s2_entry          <= held_entry;
+    end else if (s1_to_s2) begin
       s2_victim_sectors <= victim_sectors;
       s2_way            <= target_way;
       s2_kind           <= s1_kind;
@@ -567,12 +619,18 @@ module cache_bank
       miss_valid      <= 1'b0;
       alloc_ack_valid <= 1'b0;
     end else begin
-      if (go2) begin
-        s2_victim0  <= s1_advance && victim_sectors[1:0] != 2'b00;
-        s2_victim1  <= s1_advance && victim_sectors[3:2] != 2'b00;
-        s2_spill    <= s1_advance && is_spill && spill_way;
-        s2_response <= s1_advance && is_lookup && lookup_hit;
-        s2_refill   <= s1_advance && is_refill && refill_hit;
+      if (held_to_s2) begin
+        s2_victim0  <= 1'b0;
+        s2_victim1  <= 1'b0;
+        s2_spill    <= 1'b0;
+        s2_response <= held_response;
+        s2_refill   <= !held_response;
+      end else if (go2) begin
+        s2_victim0  <= s1_to_s2 && victim_sectors[1:0] != 2'b00;
+        s2_victim1  <= s1_to_s2 && victim_sectors[3:2] != 2'b00;
+        s2_spill    <= s1_to_s2 && is_spill && spill_way;
+        s2_response <= s1_to_s2 && is_lookup && lookup_hit;
+        s2_refill   <= s1_to_s2 && is_refill && refill_hit;
       end else if (s2_access) begin
         if (access_victim0) begin
           s2_victim0 <= 1'b0;
