@@ -47,3 +47,23 @@ that its plan does not list, while every port lies on its planned edge.
 Placement of the top with ``set_effort high``, and with room for long late
 nets, left the worst slack of r07 unchanged at -70.8 ps, so the loop is set
 by the RTL and the floorplan, not by the repair.
+
+The project's checks were run on the placed designs of r08, with the
+results given in the table below. The equivalence runs prove the netlist
+after global placement, with the scan chains stitched, equal to the RTL.
+
+===================================== ============ ============ ============
+Check                                 cache_bank   ray_state    node_cache
+===================================== ============ ============ ============
+equivalence with the RTL              proved       proved       proved
+early sign-off                        passed       passed       passed
+floorplan check                       9 of 9       8 of 8       8 of 9
+SLVT share of cells                   1.3%         2.7%         7.4%
+west-edge input at 534 ps             no ports     no ports     +51.0 ps
+west-edge output at 480 ps            no ports     no ports     +6.4 ps
+===================================== ============ ============ ============
+
+The west-edge figures come from the project's budget check, which times the
+DEF with the platform's wire values. The output path to ``trv1_ready`` is
+close: one flop drives both ready ports and the dispatcher, and is placed
+between them.
