@@ -247,7 +247,7 @@ module cache_bank
   logic                go2;
   logic                s1_go;
   logic [2:0]          buffer_used;
-  logic [1:0]          miss_avail;
+  logic [2:0]          miss_avail;
 
   wire s1_tag_writer = s1_valid && (s1_alloc || s1_kind == KIND_SPILL);
   wire s1_refill     = s1_valid && !s1_alloc && s1_kind == KIND_REFILL;
@@ -255,7 +255,7 @@ module cache_bank
   // A victim may need all four buffer entries, a refill one.
   wire buffer_empty = buffer_used == 3'd0 && !s1_refill;
   wire buffer_room  = s1_refill ? buffer_used <= 3'd2 : buffer_used <= 3'd3;
-  wire miss_room    = miss_avail != 2'd0;
+  wire miss_room    = miss_avail != 3'd0;
 
   logic sq_ready;
 
@@ -444,9 +444,9 @@ module cache_bank
 
   always_ff @(posedge clk) begin
     if (!rst_n_int) begin
-      miss_avail <= 2'd2;
+      miss_avail <= 3'd4;
     end else begin
-      miss_avail <= miss_avail - {1'b0, miss_taken} + {1'b0, miss_returned} + {1'b0, miss_credit};
+      miss_avail <= miss_avail - {2'b0, miss_taken} + {2'b0, miss_returned} + {2'b0, miss_credit};
     end
   end
 

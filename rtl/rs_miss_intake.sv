@@ -35,27 +35,31 @@ module rs_miss_intake
   localparam int WORD_W = 2 + RAY_W + SECTOR_W + 64 + 1;
 
   // ==========================================================================
-  // Queues, two entries per bank
+  // Queues, four entries per bank
   // ==========================================================================
 
-  logic [3:0]              wr_ptr;
-  logic [3:0]              rd_ptr;
-  logic [3:0][1:0]         fill;
+  // Each bank holds a miss credit for its lookup in the compare stage as well
+  // as for its misses in flight, so two credits would let one outstanding
+  // miss halve the bank's lookup rate for the four cycles of the loop.
+
+  logic [3:0][1:0]         wr_ptr;
+  logic [3:0][1:0]         rd_ptr;
+  logic [3:0][2:0]         fill;
   logic [3:0]              pop;
   logic [3:0][WORD_W-1:0]  head_word;
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
-    logic [1:0][WORD_W-1:0] slot_word;
+    logic [3:0][WORD_W-1:0] slot_word;
     logic [WORD_W-1:0]      in_word;
 
     assign in_word = {in_kind[b], in_ray[b], in_addr[b], in_entry[b], in_wb[b]};
 
-    for (genvar s = 0; s < 2; s++) begin : g_slot
+    for (genvar s = 0; s < 4; s++) begin : g_slot
       logic              slot_clk;
       logic              slot_load;
       logic [WORD_W-1:0] word;
 
-      assign slot_load = in_valid[b] & (wr_ptr[b] == 1'(s));
+      assign slot_load = in_valid[b] & (wr_ptr[b] == 2'(s));
 
       clock_gate u_gate (
         .clk         (clk),
@@ -75,17 +79,17 @@ module rs_miss_intake
 
     always_ff @(posedge clk) begin
       if (!rst_n_int) begin
-        wr_ptr[b] <= 1'b0;
-        rd_ptr[b] <= 1'b0;
-        fill[b]   <= 2'd0;
+        wr_ptr[b] <= 2'd0;
+        rd_ptr[b] <= 2'd0;
+        fill[b]   <= 3'd0;
       end else begin
         if (in_valid[b]) begin
-          wr_ptr[b] <= !wr_ptr[b];
+          wr_ptr[b] <= wr_ptr[b] + 2'd1;
         end
         if (pop[b]) begin
-          rd_ptr[b] <= !rd_ptr[b];
+          rd_ptr[b] <= rd_ptr[b] + 2'd1;
         end
-        fill[b] <= fill[b] + {1'b0, in_valid[b]} - {1'b0, pop[b]};
+        fill[b] <= fill[b] + {2'b0, in_valid[b]} - {2'b0, pop[b]};
       end
     end
   end
@@ -102,7 +106,7 @@ module rs_miss_intake
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      ready[b] = (fill[b] != 2'd0);
+      ready[b] = (fill[b] != 3'd0);
     end
   end
 
