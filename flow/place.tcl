@@ -37,7 +37,6 @@ report_checks -path_delay max -group_path_count 20 -format end > $reports/place_
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $reports/place_paths.rpt
 report_checks -path_delay max -from [all_registers -clock_pins] -to [all_registers -data_pins] \
     -group_path_count 5 -fields {slew cap fanout} > $reports/place_register_paths.rpt
-report_failing_paths -format tsv -file $reports/place_failing.tsv
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
 
 # Threshold mix of the logic cells (taps and macros left out)
@@ -53,8 +52,10 @@ dict for {vt count} $mix {
     puts [format "threshold %-2s %6d cells %5.1f%%" $vt $count [expr {100.0 * $count / $logic}]]
 }
 
-# A trial global route of a copy tells whether the placement will route.
-check_routability -allow_congestion -report_file $reports/place_congestion.rpt
+# The layout tool's own reports, failing paths and a trial global route
+if {[info exists ::env(PLACE_HOOK)]} {
+    source $::env(PLACE_HOOK)
+}
 
 write_db      $out_dir/3_place.odb
 write_def     $out_dir/3_place.def

@@ -1,6 +1,6 @@
-=====================================
+=======================================
 r01, r02: First Placement of Partitions
-=====================================
+=======================================
 
 The bank and ``ray_state`` were taken from synthesis through floorplan,
 global placement with scan stitching, and placement with repair. Both closed

@@ -1,6 +1,6 @@
-===================================
+====================================
 r06, r07: Placement of the Top Level
-===================================
+====================================
 
 The top was placed on the abstracts and slow timing views written from the
 placed partitions, which are estimates until the partitions are routed.

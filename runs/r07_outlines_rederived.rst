@@ -5,10 +5,7 @@ r07: Outlines Derived Again at 7b559b8
 Between r01 and commit 7b559b8 the bank grew from 21,807 to 25,115 cells
 (a third response FIFO entry, a three-deep stack queue, registered bank
 outputs). On the outline of r01 its floorplan reached 57.3% against the
-specification's 54%::
-
-    [INFO IFP-0102] Core area:                        17842.917 um^2
-    Design area 10229 um^2 57% utilization.
+specification's 54% (10,229 um2 in a core of 17,843 um2).
 
 The outlines of both partitions and of the top were derived again from the
 synthesis of 7b559b8, in the same way (``doc/floorplan.rst``, sections 1

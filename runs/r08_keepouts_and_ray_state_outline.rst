@@ -1,6 +1,6 @@
-=================================================
+==================================================
 r08: Partition Keep-outs and the ray_state Outline
-=================================================
+==================================================
 
 The floorplan check of r07 failed on two items::
 
