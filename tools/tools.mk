@@ -25,8 +25,9 @@ SYNTH_RUN = $(SYNTH) tools/synth.tcl
 # ----------------------------------------------------------------------------
 PNR_RUN   = $(PNR) -exit -no_init -no_splash -threads $(THREADS)
 
-# Reports that only this tool has, sourced at the end of placement
-PLACE_HOOK := tools/hooks/place_reports.tcl
+# Commands that only this tool has, sourced by the stages
+PARASITICS_HOOK := tools/hooks/parasitics.tcl
+PLACE_HOOK      := tools/hooks/place_reports.tcl
 
 # Log lines that stop the flow: a constraint that names nothing, an
 # unconstrained endpoint, a floating supply pin.
@@ -42,4 +43,4 @@ EQUIV_RUN = tools/equiv.sh
 # ----------------------------------------------------------------------------
 SIGNOFF_EARLY = $(SIGNOFF) run signoff/$(1).toml --early $(2)
 
-export THREADS SYNTH_DONT_USE PLACE_HOOK
+export THREADS SYNTH_DONT_USE PARASITICS_HOOK PLACE_HOOK
