@@ -75,7 +75,8 @@ $(BUILD)/$(1)/synth/$(1).v: $(RTL_FILES) $(SDC_DIR)/$(1)_$(SDC_MODE).sdc tools/s
 	    || { tail -30 $(BUILD)/$(1)/logs/synth.log; false; }
 	@grep -E '^(cells|registers|area|worst slack)' $(BUILD)/$(1)/logs/synth.log
 
-$(1)_STAGE = flow/load.tcl flow/procs.tcl flow/settings_$(1).tcl $(SDC_DIR)/$(1)_$(SDC_MODE).sdc
+$(1)_STAGE = flow/load.tcl flow/procs.tcl flow/settings_$(1).tcl $(SDC_DIR)/$(1)_$(SDC_MODE).sdc \
+            $(PARASITICS_HOOK)
 
 $(BUILD)/$(1)/1_floorplan.odb: $(BUILD)/$(1)/synth/$(1).v $$($(1)_STAGE) flow/floorplan.tcl \
         flow/macros_$(1).tcl flow/pins_$(1).tcl flow/scan_swap.tcl $$(wildcard flow/pdn*.tcl) \
@@ -86,7 +87,7 @@ $(BUILD)/$(1)/2_gpl.odb: $(BUILD)/$(1)/1_floorplan.odb $$($(1)_STAGE) flow/globa
         flow/scan_stitch.tcl
 	$$(call run_stage,$(1),global_place,)
 
-$(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/2_gpl.odb $$($(1)_STAGE) flow/place.tcl
+$(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/2_gpl.odb $$($(1)_STAGE) flow/place.tcl $(PLACE_HOOK)
 	$$(call run_stage,$(1),place,)
 
 # Each corner's timing view is written in a session of its own, since a

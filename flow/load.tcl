@@ -32,9 +32,14 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# Estimates follow the extraction rules, not the platform's fixed values,
-# which put clock wires at 51 ohm/um against 19 on M5.
-set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+# The platform puts clock wires at 51 ohm/um, but the tree is routed on M5
+# (19 ohm/um).
+set_wire_rc -clock -layer M5
+
+# The layout tool can estimate from the extraction rules instead.
+if {[info exists ::env(PARASITICS_HOOK)]} {
+    source $::env(PARASITICS_HOOK)
+}
 
 # Layers need their tracks, which the floorplan stage makes.
 if {[info exists checkpoint]} {
