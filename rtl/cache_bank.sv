@@ -249,7 +249,13 @@ module cache_bank
   logic [2:0]          buffer_used;
   logic [2:0]          miss_avail;
 
+  logic tag_held;
+
   wire s1_tag_writer = s1_valid && (s1_alloc || s1_kind == KIND_SPILL);
+
+  // One tag write can wait for a free cycle of the macros, so a second
+  // allocation or spill waits until it has gone.
+  wire writer_ok = !tag_held && !s1_tag_writer;
   wire s1_refill     = s1_valid && !s1_alloc && s1_kind == KIND_REFILL;
 
   // A victim may need all four buffer entries, a refill one.
@@ -261,19 +267,20 @@ module cache_bank
 
   always_comb begin
     case (sq_head_kind)
-      KIND_SPILL:  sq_ready = buffer_empty;
+      KIND_SPILL:  sq_ready = buffer_empty && writer_ok;
       KIND_REFILL: sq_ready = buffer_room;
       default:     sq_ready = 1'b1;
     endcase
   end
 
   wire select_sq    = sq_head_valid && miss_room && sq_ready;
-  wire select_alloc = !select_sq && alloc_held && buffer_empty;
+  wire select_alloc = !select_sq && alloc_held && buffer_empty && writer_ok;
   wire select_pq    = !select_sq && !select_alloc && pq_head_valid && miss_room;
 
-  // The tag macros are written at the edge that ends an allocation or spill
-  // in stage 1, so nothing is read then.
-  wire slot_open = !sweep_active && !s1_tag_writer && (!s1_valid || s1_go);
+  // An allocation or spill that waits for the held tag write closes the slot,
+  // so that the write can go in the free cycle.
+  wire writer_waiting = (alloc_held && buffer_empty) || (sq_head_valid && sq_head_kind == KIND_SPILL);
+  wire slot_open      = !sweep_active && !(tag_held && writer_waiting) && (!s1_valid || s1_go);
 
   assign sq_issue    = slot_open && select_sq;
   assign alloc_issue = slot_open && select_alloc;
@@ -313,6 +320,7 @@ module cache_bank
   logic [SECTOR_W-1:0] s1_addr;
   logic [63:0]         s1_entry;
   logic [MSHR_W-1:0]   s1_mshr;
+  logic                s1_forward;
 
   always_ff @(posedge clk) begin
     if (issue) begin
@@ -323,6 +331,7 @@ module cache_bank
       s1_entry    <= s0_entry;
       s1_mshr     <= alloc_held_mshr;
       s1_sq_index <= sq_head_index;
+      s1_forward  <= held_forward;
     end
   end
 
@@ -340,7 +349,20 @@ module cache_bank
 
   // tag macros
   logic [45:0] tag_rdata [4];
+  logic [45:0] tag_seen  [4];
   logic [3:0]  tag_write_way;
+
+  // Held tag write
+  logic [SET_W-1:0] tag_held_set;
+  logic [1:0]       tag_held_way;
+  logic [45:0]      tag_held_word;
+  logic             held_forward;
+
+  // A lookup whose tag read comes before the held write reaches the macro
+  // takes the held tag for that way.
+  for (genvar w = 0; w < 4; w++) begin : g_tag_seen
+    assign tag_seen[w] = (s1_forward && tag_held_way == 2'(w)) ? tag_held_word : tag_rdata[w];
+  end
 
   // live line state
   logic [3:0] state_valid [4];
@@ -358,7 +380,7 @@ module cache_bank
     match_any = 1'b0;
     match_way = '0;
     for (int w = 3; w >= 0; w--) begin
-      match[w] = state_present[w] && tag_rdata[w][45:8] == s1_tag;
+      match[w] = state_present[w] && tag_seen[w][45:8] == s1_tag;
       if (match[w]) begin
         match_any = 1'b1;
         match_way = 2'(w);
@@ -451,14 +473,38 @@ module cache_bank
   end
 
   // tag macro ports
+  // An allocation or spill leaves its tag write in a register, which is
+  // written into the macro in the next cycle without a lookup.
   wire tag_update = s1_advance && tag_write;
+  wire tag_drain  = tag_held && !issue && !sweep_active;
 
-  for (genvar w = 0; w < 4; w++) begin : g_tag_write
-    assign tag_write_way[w] = tag_update && target_way == 2'(w);
+  always_ff @(posedge clk) begin
+    if (!rst_n_int) begin
+      tag_held <= 1'b0;
+    end else if (tag_update) begin
+      tag_held <= 1'b1;
+    end else if (tag_drain) begin
+      tag_held <= 1'b0;
+    end
   end
 
-  wire [SET_W-1:0] tag_addr  = sweep_active ? sweep_set : (s1_tag_writer ? s1_set : s0_addr[8:4]);
-  wire [45:0]      tag_wdata = sweep_active ? 46'd0 : {s1_tag, new_valid, new_valid};
+  always_ff @(posedge clk) begin
+    if (tag_update) begin
+      tag_held_set  <= s1_set;
+      tag_held_way  <= target_way;
+      tag_held_word <= {s1_tag, new_valid, new_valid};
+    end
+  end
+
+  assign held_forward = (tag_held && tag_held_set == s0_addr[8:4])
+                     || (tag_update && s1_set == s0_addr[8:4]);
+
+  for (genvar w = 0; w < 4; w++) begin : g_tag_write
+    assign tag_write_way[w] = tag_drain && tag_held_way == 2'(w);
+  end
+
+  wire [SET_W-1:0] tag_addr  = sweep_active ? sweep_set : (tag_drain ? tag_held_set : s0_addr[8:4]);
+  wire [45:0]      tag_wdata = sweep_active ? 46'd0 : tag_held_word;
   wire [3:0]       tag_ce    = {4{sweep_active || issue}} | tag_write_way;
   wire [3:0]       tag_we    = {4{sweep_active}} | tag_write_way;
 
@@ -804,7 +850,7 @@ module cache_bank
     .scan_en        (scan_en),
     .reserve_victim (s1_advance && victim_sectors != 4'b0000),
     .victim_sectors (victim_sectors),
-    .victim_line    ({tag_rdata[victim_way][45:8], s1_set, bank_id}),
+    .victim_line    ({tag_seen[victim_way][45:8], s1_set, bank_id}),
     .reserve_refill (s1_advance && is_refill && refill_hit),
     .refill_ray     (s1_ray),
     .write          (s3_buffer),
