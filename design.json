@@ -97,7 +97,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/settings_node_cache.tcl",
     "sdc": [
       "constraints/node_cache_func.sdc"
     ]

@@ -83,7 +83,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/settings_cache_bank.tcl",
     "sdc": [
       "constraints/cache_bank_func.sdc"
     ]

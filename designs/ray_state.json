@@ -83,7 +83,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/settings_ray_state.tcl",
     "sdc": [
       "constraints/ray_state_func.sdc"
     ]
