@@ -6,7 +6,7 @@
 # Floorplan
 # ----------------------------------------------------------------------------
 set site          asap7sc7p5t
-set die_width     162.054
+set die_width     169.830
 set die_height    111.510
 set core_margin   1.080
 set macro_halo    1.000
