@@ -116,8 +116,9 @@ node_cache  port input registers with two-entry skid buffers and the dispatcher,
             register, fill skid and fill target table, per-bank read buffers, APB registers
             and their crossings, reset synchronizers and the tag-sweep sequencing
 cache_bank  input queue, tag pipeline, valid, dirty and pseudo-LRU flip-flops, way
-            reservation, allocation, fill and spill writes, refill reads, victim writeback
-            buffer, two-entry response FIFO
+            reservation, allocation with a held tag write, fill and spill writes, refill
+            reads, a one-entry read holding register behind the data-macro stage, victim
+            writeback buffer, three-entry response FIFO
 ray_state   stack unit with spill and refill, ray records, MSHR file, ray lists with the
             next-pointer array, reissue walker, wait list, empty-stack responses
 =========== ===============================================================================
@@ -132,8 +133,16 @@ request never waits inside the crossbar.
 Each bank takes up to two requests a cycle into a four-entry queue that is
 bypassed when it is empty, so two requests for one bank do not cost a port
 slot. A bank performs one lookup a cycle. Its lookup order is a fill write
-first, then the holding register for ``ray_state`` traffic (reissues, POP node
-fetches, spills, refills), then allocation commands, then the request queue.
+first, then the four-entry holding queue for ``ray_state`` traffic (reissues,
+POP node fetches, spills, refills), then allocation commands, then the request
+queue. The holding queue is four entries deep because the credit loop between
+``ray_state`` and the bank is four cycles long, and the walker must reissue one
+ray a cycle. An allocation's tag write waits in a register for the next cycle
+in which no lookup reads the tag macros, and lookups of that set compare
+against the held tag meanwhile, so an allocation does not cost a lookup slot.
+A fill beat takes the data macros one cycle after it arrives, and a node or
+refill read that meets it waits in a one-entry holding register instead of
+stalling the tag pipeline.
 
 5 Pipelines
 ===========
@@ -194,7 +203,8 @@ Interface, section 7, derives the measured figure from these port events.
 A FETCH or POP lookup hits when the tag matches and both sectors of the node
 are valid. Otherwise the bank sends the ray to ``ray_state`` on its miss
 output. A miss never waits in the bank pipeline. The bank stops lookups that
-could miss only while it holds no miss credit (2 per bank).
+could miss only while it holds no miss credit (4 per bank, so that one miss
+in flight does not halve the bank's lookup rate).
 
 ``ray_state`` takes one miss a cycle from the four per-bank miss queues, round
 robin, and handles it as follows.
@@ -312,7 +322,7 @@ sq_kind             in    2      0 FETCH, 1 POP, 2 SPILL, 3 REFILL
 sq_ray              in    7      ray
 sq_addr             in    47     sector address bits 51:5 (bit 5 is 0 for FETCH and POP)
 sq_entry            in    64     the popped entry of a POP, returned with the response
-sq_credit           out   1      the holding register was freed (``ray_state`` counter starts at 2)
+sq_credit           out   1      a holding entry was freed (``ray_state`` counter starts at 4)
 wdata               in    256    fill data with ``fill_valid``, spill data with a SPILL on ``sq``
 fill_valid          in    1      write one fill beat (always accepted, highest priority)
 fill_set            in    5      set
@@ -336,10 +346,10 @@ miss_ray            out   7      ray
 miss_addr           out   47     sector address
 miss_entry          out   64     the popped entry of a POP
 miss_wb             out   1      a writeback of the line is still in the bank
-miss_credit         in    1      ``ray_state`` freed a miss-queue entry (bank counter starts at 2)
+miss_credit         in    1      ``ray_state`` freed a miss-queue entry (bank counter starts at 4)
 spill_ack_valid     out   1      a spill was written
 spill_ack_ray       out   7      its ray
-rsp_valid           out   1      response FIFO head valid (two entries)
+rsp_valid           out   1      response FIFO head valid (three entries)
 rsp_ray             out   7      ray
 rsp_pop             out   1      response to a POP
 rsp_node            out   512    node
@@ -379,7 +389,7 @@ brq_ray                     out   7      ray
 brq_addr                    out   47     sector address
 brq_entry                   out   64     popped entry
 brq_data                    out   256    spill data
-brq_credit                  in    4      one per bank (counters start at 2)
+brq_credit                  in    4      one per bank (counters start at 4)
 alloc_valid                 out   1      allocation command
 alloc_bank                  out   2      bank
 alloc_mshr                  out   6      MSHR ID
