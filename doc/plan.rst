@@ -214,8 +214,11 @@ robin, and handles it as follows.
 * The line matches an MSHR that is waiting for its allocation or its fill. The
   ray joins that MSHR's list, and the node's sectors are added to the
   requested mask. Sectors added after the L2 read was sent get a second read.
-* The line matches an MSHR that is already complete and being walked. The ray
-  is sent back to the bank, where it hits.
+* The line matches an MSHR that is already complete, or the line under walk.
+  The ray goes to the wait list and looks the line up again when it is
+  released, where it hits. A second MSHR on a line under walk would reserve
+  the walked way again, and the walk's release would then free the way while
+  the new MSHR still waits on it.
 * No MSHR matches and one is free. The MSHR is allocated and an allocation
   command goes to the bank.
 * No MSHR is free. The ray goes to the wait list.
