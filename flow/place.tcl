@@ -16,8 +16,17 @@ improve_placement
 # ----------------------------------------------------------------------------
 # Setup repair
 # ----------------------------------------------------------------------------
+# Repair aims some inputs later than their budget, where the top's share of
+# their loop is the tighter one. The reports below time the constraints as
+# written.
 estimate_parasitics -placement
+dict for {ports delay} $repair_input_delays {
+    set_input_delay -max $delay -clock clk [get_ports $ports]
+}
 repair_timing -setup
+if {[dict size $repair_input_delays]} {
+    read_sdc $::env(SDC)
+}
 detailed_placement
 check_placement -verbose
 

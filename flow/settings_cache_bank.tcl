@@ -36,6 +36,11 @@ set macro_strap_pitch   2.160
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
+# The top's arbiter returns rsp_take in the cycle in which the bank raises
+# rsp_valid, over about 700 um and 600 ps of the top's logic and buffers,
+# and its dispatcher sends pq_valid 250 to 470 um. Repair aims them 100 and
+# 150 ps past their budgets, so the bank's own paths leave the top the rest.
+set repair_input_delays {rsp_take 850 pq_valid* 750}
 set place_density 0.62
 set scan_chains   {clk 4}
 set scan_last_excluded {}

@@ -59,6 +59,7 @@ set mesh_pitch    {8.000 8.000 8.000}
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
+set repair_input_delays {}
 set place_density 0.50
 set scan_chains   {clk 4 apb_pclk 1}
 set scan_last_excluded {*.meta*}

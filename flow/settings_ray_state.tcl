@@ -37,6 +37,7 @@ set macro_strap_pitch   2.160
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
+set repair_input_delays {}
 set place_density 0.62
 set scan_chains   {clk 4}
 set scan_last_excluded {}
