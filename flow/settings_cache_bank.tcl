@@ -6,8 +6,8 @@
 # Floorplan
 # ----------------------------------------------------------------------------
 set site          asap7sc7p5t
-set die_width     175.392
-set die_height    111.510
+set die_width     176.472
+set die_height    112.860
 set core_margin   1.080
 set macro_halo    1.000
 set tap_cell      TAPCELL_ASAP7_75t_R

@@ -8,8 +8,8 @@
 # The L: a 1.6:1 rectangle without its north-east quarter. Corners lie on
 # the site and row grid (0.054 and 0.27 um).
 set site          asap7sc7p5t
-set die_width     735.372
-set die_height    459.540
+set die_width     739.692
+set die_height    462.240
 set core_margin   1.080
 set edge_margin   2.000
 set channel       12.000

@@ -6,8 +6,8 @@
 # Floorplan
 # ----------------------------------------------------------------------------
 set site          asap7sc7p5t
-set die_width     169.830
-set die_height    111.510
+set die_width     167.778
+set die_height    112.860
 set core_margin   1.080
 set macro_halo    1.000
 set stack_channel 20.000
