@@ -82,7 +82,8 @@
       "+test=credits",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=registers"
+      "+test=registers",
+      "+test=apb_reset_access"
     ],
     "timescale": "1ns/1ps"
   },

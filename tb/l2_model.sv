@@ -38,7 +38,11 @@ module l2_model
   int fill_idle      = 0;
   bit hold_fills     = 0;
   bit hold_refills   = 0;
+  bit hold_credits   = 0;
   bit shuffle        = 1;
+
+  // sectors whose fill beats are held back
+  bit hold_sector [logic [46:0]];
 
   // --------------------------------------------------------------------------
   // Memory image
@@ -169,7 +173,8 @@ module l2_model
   // --------------------------------------------------------------------------
 
   function automatic bit eligible(beat_t beat);
-    return beat.due <= cycle && !(hold_refills && is_spill_sector(beat.address));
+    return beat.due <= cycle && !(hold_refills && is_spill_sector(beat.address))
+           && !hold_sector.exists(beat.address);
   endfunction
 
   always @(negedge clk) begin
@@ -184,7 +189,7 @@ module l2_model
         fill_taken = 0;
       end
       l2req_ready = random_percent(ready_percent);
-      l2req_credit = credit_due.size() != 0 && credit_due[0] <= cycle;
+      l2req_credit = !hold_credits && credit_due.size() != 0 && credit_due[0] <= cycle;
       if (l2req_credit)
         void'(credit_due.pop_front());
 

@@ -523,6 +523,16 @@ module node_cache_tb;
     apb_preset_n = 1;
   endtask
 
+  // An APB reset pulse that spans one to three APB edges
+  task automatic short_apb_reset(int edges);
+    @(posedge apb_pclk);
+    #(apb_period_ns * 0.8);
+    apb_preset_n = 0;
+    repeat (edges) @(posedge apb_pclk);
+    #(apb_period_ns * 0.4);
+    apb_preset_n = 1;
+  endtask
+
   task automatic power_on();
     rst_n = 0;
     apb_preset_n = 0;
@@ -608,6 +618,29 @@ module node_cache_tb;
       send(ray, OP_PUSH, make_entry(target + 52'(random_below(TREE_NODES)) * 52'd64));
   endtask
 
+  function automatic void hold_line(logic [51:0] address, logic [3:0] sectors = 4'b1111);
+    for (int sector = 0; sector < 4; sector++)
+      if (sectors[sector])
+        u_l2.hold_sector[{address[51:7], 2'(sector)}] = 1;
+  endfunction
+
+  function automatic void release_line(logic [51:0] address, logic [3:0] sectors = 4'b1111);
+    for (int sector = 0; sector < 4; sector++)
+      if (sectors[sector])
+        u_l2.hold_sector.delete({address[51:7], 2'(sector)});
+  endfunction
+
+  task automatic wait_read(int unsigned reads_before);
+    int waited;
+    waited = 0;
+    while (u_l2.reads == reads_before && waited < 200) begin
+      tick();
+      waited++;
+    end
+    if (u_l2.reads == reads_before)
+      hang("no L2 read within 200 cycles");
+  endtask
+
   task automatic pop_all(int first, int last);
     traffic_mode = MODE_POP_ALL;
     for (int ray = first; ray <= last; ray++)
@@ -624,6 +657,8 @@ module node_cache_tb;
     u_checker.credit_mode[1] = 0;
     u_l2.hold_fills = 0;
     u_l2.hold_refills = 0;
+    u_l2.hold_credits = 0;
+    u_l2.hold_sector.delete();
     u_l2.ready_percent = 100;
     wait_all(limit);
     waited = 0;
@@ -777,11 +812,76 @@ module node_cache_tb;
     u_apb.read_expect(REG_STATUS, expected, mask);
   endtask
 
+  // A spill that finds all four ways of its set reserved, with the walks
+  // of those ways ending in the cycles around its miss.
+  task automatic test_spill_all_reserved();
+    u_l2.latency_min = 4;
+    u_l2.latency_max = 4;
+    for (int offset = 0; offset < 8; offset++) begin
+      int          ray;
+      logic [51:0] lines [4];
+
+      // rays 64 to 92 in steps of four spill into eight different lines
+      ray = 64 + 4 * offset;
+      push_series(ray, 8);
+      for (int way = 0; way < 4; way++) begin
+        lines[way] = thrash_line(ray[3:2], ray[6:4], 150 + 4 * offset + way);
+        hold_line(lines[way]);
+        send(100 + way, OP_FETCH, {12'd0, lines[way]});
+      end
+      wait_cycles(60);
+      push_series(ray, 1);
+      wait_cycles(2 * offset);
+      for (int way = 0; way < 4; way++)
+        release_line(lines[way]);
+      push_series(ray, 1);
+      wait_all();
+      pop_all(ray, ray);
+    end
+  endtask
+
+  // An allocation that evicts a spill line, followed at once by a spill of
+  // another ray into that line, swept over the cycles between the two.
+  task automatic test_alloc_then_spill();
+    u_l2.latency_min = 4;
+    u_l2.latency_max = 4;
+    for (int offset = 0; offset < 8; offset++) begin
+      int          first;
+      int          second;
+      logic [51:0] lines [4];
+
+      // rays 32 to 63 in pairs, one line each
+      first = 32 + 4 * offset;
+      second = first + 1;
+      push_series(first, 9);
+      push_series(second, 8);
+      wait_all();
+      wait_cycles(40);
+
+      // three other lines make the spill line the victim
+      for (int index = 0; index < 4; index++)
+        lines[index] = thrash_line(first[3:2], first[6:4], 170 + 4 * offset + index);
+      for (int index = 0; index < 3; index++)
+        fetch_wait(100, lines[index]);
+      send(101, OP_FETCH, {12'd0, lines[3]});
+      wait_cycles(offset);
+      push_series(second, 1);
+      wait_all();
+      wait_cycles(40);
+      fetch_wait(102, lines[3]);
+      for (int index = 0; index < 3; index++)
+        fetch_wait(102, lines[index]);
+      pop_all(first, second);
+    end
+  endtask
+
   task automatic test_stack();
     int unsigned reads_before;
     int          refill_rays [4] = '{5, 10, 15, 64};
 
     warm_tree();
+    test_spill_all_reserved();
+    test_alloc_then_spill();
 
     // one ray on both ports in one cycle
     wait_cycles(4);
@@ -1001,10 +1101,15 @@ module node_cache_tb;
     end
     wait_all();
 
-    test_refill_behind_writeback();
+    test_refill_behind_writeback(9, 0, 40);
+    test_refill_behind_writeback(13, 1, 45);
     test_two_parked();
     test_spill_state_kept();
     test_wait_list();
+    test_refill_retry();
+    test_reserved_ways();
+    test_walk_then_miss();
+    test_tag_bits();
     drain();
   endtask
 
@@ -1079,13 +1184,11 @@ module node_cache_tb;
     pop_all(32, 34);
   endtask
 
-  // a refill must wait for the writeback of its sector, queued behind a
-  // stalled L2 request port
-  task automatic test_refill_behind_writeback();
-    int ray;
+  // A refill must wait for the writeback of its sector, queued behind an
+  // L2 request port that is stalled by ready or starved of credits.
+  task automatic test_refill_behind_writeback(int ray, bit starve_credits, int tag_base);
     int unsigned writes_before;
 
-    ray = 9;
     u_l2.latency_min = 10;
     u_l2.latency_max = 20;
     push_series(ray, 9);
@@ -1096,20 +1199,183 @@ module node_cache_tb;
       pop_wait(ray);
 
     writes_before = u_l2.writes;
-    u_l2.ready_percent = 0;
-    thrash_set(ray[3:2], ray[6:4], 40, 20);
+    if (starve_credits) begin
+      u_l2.hold_credits = 1;
+      for (int index = 0; index < L2_CREDITS; index++)
+        send(110 + index, OP_FETCH, {12'd0, cold_line(1200 + 4 * tag_base + index)});
+      wait_all();
+      if (u_l2.credits != 0)
+        report_error($sformatf("%0d L2 credits left after %0d reads", u_l2.credits, L2_CREDITS));
+    end else begin
+      u_l2.ready_percent = 0;
+    end
+    thrash_set(ray[3:2], ray[6:4], tag_base, 20);
     wait_cycles(60);
     send(ray, OP_POP);
     wait_cycles(60);
     if (u_l2.writes != writes_before)
       report_error("L2 write taken while the request port was stalled");
     u_l2.ready_percent = 100;
+    u_l2.hold_credits = 0;
     wait_all();
     if (u_l2.writes == writes_before)
       report_error("the spilled sector was not written back when its line was evicted");
     repeat (4)
       pop_wait(ray);
     pop_wait(ray);
+  endtask
+
+  // Refills that find every MSHR busy wait on their retry bits. The rays
+  // are all above 95, so no lower retry is picked ahead of them.
+  task automatic test_refill_retry();
+    int          rays [6] = '{97, 100, 111, 118, 123, 127};
+    int unsigned reads_before;
+
+    u_l2.latency_min = 10;
+    u_l2.latency_max = 20;
+    foreach (rays[index])
+      push_series(rays[index], 9);
+    wait_all();
+    wait_cycles(60);
+    foreach (rays[index]) begin
+      int ray;
+      ray = rays[index];
+      thrash_set(ray[3:2], ray[6:4], 120 + 5 * index, 5 * index);
+    end
+    wait_all();
+    warm_tree();
+    foreach (rays[index])
+      repeat (4)
+        pop_wait(rays[index]);
+
+    // every MSHR busy, then the pops that start the refills
+    reads_before = u_l2.spill_reads;
+    u_l2.hold_fills = 1;
+    for (int ray = 32; ray < 80; ray++)
+      send(ray, OP_FETCH, {12'd0, cold_line(1000 + ray)});
+    wait_cycles(150);
+    foreach (rays[index])
+      send(rays[index], OP_POP);
+    foreach (rays[index])
+      wait_ray(rays[index]);
+    foreach (rays[index])
+      send(rays[index], OP_POP);
+    wait_cycles(100);
+    u_l2.hold_fills = 0;
+    wait_all();
+    if (u_l2.spill_reads - reads_before < 6)
+      report_error($sformatf("only %0d of 6 refills read L2", u_l2.spill_reads - reads_before));
+    pop_all(97, 127);
+  endtask
+
+  // Three lines of one set wait for fills of all four sectors, and the
+  // fourth way holds the line used last. A new line must take that fourth
+  // way, and a lookup of it must not hit on data filled for another line.
+  task automatic test_reserved_ways();
+    logic [51:0] lines [5];
+
+    u_l2.latency_min = 10;
+    u_l2.latency_max = 20;
+    for (int index = 0; index < 5; index++)
+      lines[index] = thrash_line(2, 17, 130 + index);
+    fetch_wait(40, lines[0]);
+    for (int index = 1; index < 5; index++)
+      hold_line(lines[index]);
+    for (int index = 1; index < 4; index++) begin
+      send(39 + 2 * index, OP_FETCH, {12'd0, lines[index]});
+      send(40 + 2 * index, OP_FETCH, {12'd0, lines[index] + 52'd64});
+    end
+    wait_cycles(60);
+    fetch_wait(40, lines[0]);
+    send(47, OP_FETCH, {12'd0, lines[4]});
+    wait_cycles(60);
+
+    // half of each reserved line arrives, so no walk starts
+    for (int index = 1; index < 4; index++)
+      release_line(lines[index], 4'b0011);
+    wait_cycles(60);
+    send(48, OP_FETCH, {12'd0, lines[4]});
+    wait_cycles(40);
+    for (int index = 1; index < 5; index++)
+      release_line(lines[index]);
+    wait_all();
+  endtask
+
+  // A miss on node 0 of a line whose MSHR for node 1 the walker has just
+  // loaded, swept over the cycles around the fill. Its sectors are held
+  // while four more lines of the set allocate, and once they land the
+  // other lines are looked up at once.
+  task automatic test_walk_then_miss();
+    u_l2.latency_min = 4;
+    u_l2.latency_max = 4;
+    u_l2.shuffle = 0;
+    for (int offset = 0; offset < 8; offset++) begin
+      logic [51:0] lines [5];
+      int unsigned reads_before;
+      int unsigned beats_before;
+      int          waited;
+
+      for (int index = 0; index < 5; index++) begin
+        lines[index] = thrash_line(3, 20 + offset, 140 + 5 * offset + index);
+        hold_line(lines[index]);
+      end
+      reads_before = u_l2.reads;
+      send(50, OP_FETCH, {12'd0, lines[0] + 52'd64});
+      wait_read(reads_before);
+      wait_cycles(4);
+      release_line(lines[0], 4'b1100);
+      wait_cycles(offset);
+      send(51, OP_FETCH, {12'd0, lines[0]}, PORT_0);
+      wait_ray(50);
+      wait_cycles(20);
+      for (int index = 1; index < 5; index++) begin
+        send(51 + index, OP_FETCH, {12'd0, lines[index]});
+        wait_cycles(8);
+      end
+      wait_cycles(40);
+
+      beats_before = u_l2.fill_beats;
+      release_line(lines[0], 4'b0011);
+      waited = 0;
+      while (u_l2.fill_beats - beats_before < 2 && waited < 200) begin
+        tick();
+        waited++;
+      end
+      for (int index = 1; index < 5; index++)
+        send(55 + index, OP_FETCH, {12'd0, lines[index]}, PORT_0);
+      wait_ray(51);
+      wait_cycles(20);
+      for (int index = 1; index < 5; index++)
+        release_line(lines[index]);
+      wait_all();
+    end
+    u_l2.shuffle = 1;
+  endtask
+
+  // Lines that differ in one tag bit, for every bit of the tag. Four lines
+  // with the bit flipped fill the ways of one set in every bank, and then
+  // the four lines without it must all miss.
+  localparam logic [51:0] ALIAS_BASE = 52'h0_6000_0000;
+
+  task automatic test_tag_bits();
+    u_l2.latency_min = 6;
+    u_l2.latency_max = 12;
+    for (int bit_index = 14; bit_index < 52; bit_index++) begin
+      int field;
+      field = (bit_index == 40 || bit_index == 41) ? 44 : 40;
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int bank = 0; bank < 4; bank++)
+          for (int way = 0; way < 4; way++) begin
+            logic [51:0] address;
+            address = ALIAS_BASE + (52'(way) << field) + 52'(24 + bit_index % 8) * 52'd512
+                      + 52'(bank) * 52'd128;
+            if (pass == 0)
+              address = address ^ (52'd1 << bit_index);
+            send(16 * pass + 4 * bank + way, OP_FETCH, {12'd0, address});
+          end
+        wait_all();
+      end
+    end
   endtask
 
   // every MSHR busy, and the rest of the rays on one new shared line
@@ -1250,6 +1516,31 @@ module node_cache_tb;
     thrash_all(20);
     pop_all(0, RAYS - 1);
     drain();
+
+    // a core reset while responses wait in every bank for credits
+    warm_tree();
+    u_checker.credit_mode[0] = 1;
+    u_checker.credit_mode[1] = 1;
+    for (int ray = 0; ray < RAYS; ray++)
+      send(ray, OP_FETCH, {12'd0, tree_address(ray * 5 % TREE_NODES)});
+    wait_cycles(200);
+    if (u_checker.in_use[0] != RSP_CREDITS || u_checker.in_use[1] != RSP_CREDITS)
+      report_error("responses did not use up the credits before the reset");
+    // The reset spans four edges, the shortest for which the interface
+    // states the outcome, so the banks have little time to drain their
+    // response FIFOs while it lasts.
+    core_reset(4);
+    u_checker.credit_mode[0] = 0;
+    u_checker.credit_mode[1] = 0;
+    send(first_ray, OP_FETCH, {12'd0, tree_address(1)});
+    wait_ready();
+    wait_ray(first_ray);
+    if (u_checker.first_accept_edge != u_checker.first_ready_edge)
+      report_error($sformatf("first request taken at edge %0d, ready rose at edge %0d",
+                             u_checker.first_accept_edge, u_checker.first_ready_edge));
+    wait_cycles(100);
+    warm_tree();
+    drain();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1369,6 +1660,25 @@ module node_cache_tb;
     u_apb.write_ok(REG_STATUS, 32'h0000_0001);
     overflow_expected = 0;
     u_apb.read_expect(REG_STATUS, 32'd0, 32'h0000_0001);
+
+    // short APB resets, each after a fresh overflow, and a read at once
+    for (int length = 0; length < 3; length++) begin
+      push_series(77, 1);
+      wait_all();
+      wait_cycles(200);
+      u_apb.read_expect(REG_STATUS, 32'h0000_4D01, 32'h0000_7F01);
+      short_apb_reset(length);
+      overflow_expected = 0;
+
+      // The read waits until the synchronized reset has reached the
+      // registers. A read in the edges right after the pulse is the
+      // apb_reset_access run.
+      repeat (3) @(posedge apb_pclk);
+      u_apb.read_expect(REG_STATUS, 32'd0);
+      u_apb.read_expect(REG_SPILL_BASE_HI, 32'h0000_0008);
+    end
+    write_spill_base(52'h6_1234_0000);
+    wait_config_idle();
     pop_all(77, 77);
 
     // an APB reset restores every register
@@ -1377,6 +1687,25 @@ module node_cache_tb;
     u_apb.read_expect(REG_SPILL_BASE_HI, 32'h0000_0008);
     u_apb.read_expect(REG_STATUS, 32'd0);
     u_apb.read_expect(REG_ID, ID_VALUE);
+    drain();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: access right after an APB reset
+  // --------------------------------------------------------------------------
+
+  // Short APB reset pulses, each followed at once by a read that must see
+  // the reset value of a register written before the pulse.
+  task automatic test_apb_reset_access();
+    for (int length = 0; length < 3; length++) begin
+      u_apb.write_ok(REG_SPILL_BASE_HI, 32'h0000_0006);
+      u_apb.read_expect(REG_SPILL_BASE_HI, 32'h0000_0006);
+      wait_config_idle();
+      short_apb_reset(length);
+      u_apb.read_expect(REG_SPILL_BASE_HI, 32'h0000_0008);
+      u_apb.read_expect(REG_SPILL_BASE_LO, 32'd0);
+    end
+    fetch_wait(0, tree_address(0));
     drain();
   endtask
 
@@ -1413,6 +1742,7 @@ module node_cache_tb;
       "core_reset": test_core_reset();
       "apb_reset":  test_apb_reset();
       "registers":  test_registers();
+      "apb_reset_access": test_apb_reset_access();
       default:      report_error($sformatf("unknown test %s", test_name));
     endcase
     finish();
