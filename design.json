@@ -83,7 +83,7 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=registers",
-      "+test=apb_reset_access"
+      "+test=short_resets"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1517,7 +1517,16 @@ module node_cache_tb;
     pop_all(0, RAYS - 1);
     drain();
 
-    // a core reset while responses wait in every bank for credits
+    core_reset_held_responses(6);
+    drain();
+  endtask
+
+  // A core reset while responses wait in every bank for credits, then a
+  // request in the first ready cycle.
+  task automatic core_reset_held_responses(int edges);
+    int first_ray;
+
+    first_ray = 0;
     warm_tree();
     u_checker.credit_mode[0] = 1;
     u_checker.credit_mode[1] = 1;
@@ -1526,10 +1535,7 @@ module node_cache_tb;
     wait_cycles(200);
     if (u_checker.in_use[0] != RSP_CREDITS || u_checker.in_use[1] != RSP_CREDITS)
       report_error("responses did not use up the credits before the reset");
-    // The reset spans four edges, the shortest for which the interface
-    // states the outcome, so the banks have little time to drain their
-    // response FIFOs while it lasts.
-    core_reset(4);
+    core_reset(edges);
     u_checker.credit_mode[0] = 0;
     u_checker.credit_mode[1] = 0;
     send(first_ray, OP_FETCH, {12'd0, tree_address(1)});
@@ -1540,7 +1546,6 @@ module node_cache_tb;
                              u_checker.first_accept_edge, u_checker.first_ready_edge));
     wait_cycles(100);
     warm_tree();
-    drain();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1691,12 +1696,14 @@ module node_cache_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // Run: access right after an APB reset
+  // Run: short resets
   // --------------------------------------------------------------------------
 
   // Short APB reset pulses, each followed at once by a read that must see
-  // the reset value of a register written before the pulse.
-  task automatic test_apb_reset_access();
+  // the reset value of a register written before the pulse. Then a core
+  // reset across four edges, the shortest for which the interface states
+  // the outcome, with responses waiting in the banks.
+  task automatic test_short_resets();
     for (int length = 0; length < 3; length++) begin
       u_apb.write_ok(REG_SPILL_BASE_HI, 32'h0000_0006);
       u_apb.read_expect(REG_SPILL_BASE_HI, 32'h0000_0006);
@@ -1706,6 +1713,8 @@ module node_cache_tb;
       u_apb.read_expect(REG_SPILL_BASE_LO, 32'd0);
     end
     fetch_wait(0, tree_address(0));
+    drain();
+    core_reset_held_responses(4);
     drain();
   endtask
 
@@ -1742,7 +1751,7 @@ module node_cache_tb;
       "core_reset": test_core_reset();
       "apb_reset":  test_apb_reset();
       "registers":  test_registers();
-      "apb_reset_access": test_apb_reset_access();
+      "short_resets": test_short_resets();
       default:      report_error($sformatf("unknown test %s", test_name));
     endcase
     finish();
