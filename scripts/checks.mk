@@ -1,0 +1,46 @@
+# ============================================================================
+# checks.mk : scan shift, flat timing and summed IR drop
+# ============================================================================
+
+CHECKS_DIR        ?= $(BUILD)/checks
+CHECK_SIGNOFF_DIR  = $(or $(SIGNOFF_OUT),$(BUILD)/signoff)
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+scan-shift-%:
+	python3 scripts/scan_shift.py $* --build $(BUILD) --work $(CHECKS_DIR)/scan_shift
+
+scan-shift: scan-shift-cache_bank scan-shift-ray_state scan-shift-node_cache
+
+# ----------------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------------
+# The SRAMs have a typical view only, which serves at both corners.
+FLAT_MACRO_LIBS = $(sort $(MACRO_LIBS_cache_bank) $(MACRO_LIBS_ray_state))
+FLAT_LIBS_SS    = $(CELL_LIBS_slow) $(FLAT_MACRO_LIBS)
+FLAT_LIBS_FF    = $(CELL_LIBS_fast) $(FLAT_MACRO_LIBS)
+FLAT_RUNS       := func-SS shift-SS func-FF shift-FF
+
+flat-timing-%:
+	@mkdir -p $(CHECKS_DIR)
+	@FLAT_MODE=$(word 1,$(subst -, ,$*)) FLAT_CORNER=$(word 2,$(subst -, ,$*)) \
+	    FLAT_SIGNOFF_DIR=$(CHECK_SIGNOFF_DIR) FLAT_BUILD_DIR=$(BUILD) \
+	    FLAT_LIBS="$(FLAT_LIBS_$(word 2,$(subst -, ,$*)))" \
+	    $(PNR_RUN) scripts/flat_timing.tcl > $(CHECKS_DIR)/flat_timing_$*.log 2>&1; \
+	    status=$$?; grep -E '^(flat_timing|  (netlist|parasitics|earliest))' $(CHECKS_DIR)/flat_timing_$*.log \
+	    || tail -20 $(CHECKS_DIR)/flat_timing_$*.log; exit $$status
+
+flat-timing:
+	$(MAKE) -k $(addprefix flat-timing-,$(FLAT_RUNS))
+
+# ----------------------------------------------------------------------------
+# IR drop across the levels
+# ----------------------------------------------------------------------------
+ir-sum:
+	python3 scripts/check_ir_sum.py $(foreach level,$(LEVELS),--out $(level)=$(CHECK_SIGNOFF_DIR)/$(level))
+
+checks:
+	$(MAKE) -k scan-shift flat-timing ir-sum
+
+.PHONY: scan-shift flat-timing ir-sum checks
