@@ -165,3 +165,5 @@ model:
 	$(MAKE) -C model
 
 .PHONY: synth place ci model
+
+include scripts/checks.mk
