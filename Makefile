@@ -167,3 +167,5 @@ model:
 .PHONY: synth place ci model
 
 include scripts/checks.mk
+
+include flow/backend.mk
