@@ -26,3 +26,8 @@ set hold_margin            10
 set route_adjustment       0.25
 set route_setup_reach      30
 set route_iterations       64
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+set fill_cells             {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
