@@ -26,18 +26,33 @@ lassign [master_size ray_state]  state_width state_height
 # ----------------------------------------------------------------------------
 # Positions
 # ----------------------------------------------------------------------------
+# A partition's M3 and M5 pins meet their tracks only at x positions on the
+# pin grid (0.144 um, a whole number of both pitches), so every x is rounded
+# to it, towards the side that keeps the channels within their width.
+proc on_grid {x direction} {
+    global pin_grid
+    set steps [expr {$x / $pin_grid}]
+    set steps [expr {$direction eq "up" ? ceil($steps - 1e-9) : floor($steps + 1e-9)}]
+    expr {$steps * $pin_grid}
+}
+
 set south_y      $edge_margin
 set spine_bottom [expr {$south_y + $bank_height}]
 set north_y      [expr {$spine_bottom + $spine_west}]
-set stem_right   $notch_x
-set stem_left    [expr {$stem_right - $stem_width}]
+set stem_left    [expr {$notch_x - $stem_width}]
+
+set bank0_x [on_grid $edge_margin up]
+set bank1_x [on_grid [expr {$bank0_x + $bank_width + $channel}] down]
+set bank2_x [on_grid $notch_x up]
+set bank3_x [on_grid [expr {$bank2_x + $bank_width + $channel}] down]
+set state_x [on_grid [expr {$stem_left - $state_width}] down]
 
 set slots [list \
-    [lindex $banks 0] $edge_margin                                       $north_y R0 \
-    [lindex $banks 1] [expr {$edge_margin + $bank_width + $channel}]     $north_y R0 \
-    [lindex $banks 2] $notch_x                                           $south_y MX \
-    [lindex $banks 3] [expr {$notch_x + $bank_width + $channel}]         $south_y MX \
-    $ray_state        [expr {$stem_left - $state_width}]                 $south_y R0]
+    [lindex $banks 0] $bank0_x $north_y R0 \
+    [lindex $banks 1] $bank1_x $north_y R0 \
+    [lindex $banks 2] $bank2_x $south_y MX \
+    [lindex $banks 3] $bank3_x $south_y MX \
+    $ray_state        $state_x $south_y R0]
 
 foreach {inst x y orient} $slots {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient

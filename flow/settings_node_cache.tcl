@@ -13,6 +13,7 @@ set die_height    462.240
 set core_margin   1.080
 set edge_margin   2.000
 set channel       12.000
+set pin_grid      0.144
 set stem_width    32.000
 set spine_west    134.000
 set macro_halo    1.000
