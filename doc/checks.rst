@@ -10,6 +10,8 @@ The sign-off command judges timing, layout, logic and function. The scripts in
 figures, ends with a non-zero exit code on a miss, and fails when an input is
 missing or cannot be read. They use the Python standard library, and
 ``check_eco_budget.py`` also runs the timer in batch mode.
+``scan_shift.py`` builds its simulation in Verilator, and ``flat_timing.tcl``
+runs in the timer of the layout tool.
 
 2 Checks
 ========
@@ -30,6 +32,10 @@ Script                     Holds                                            Targ
                            scan chains from ``scan_in`` to ``scan_out``     4 per partition, 5 at the top
 ``check_slvt.py``          SLVT share of standard cells                     at most 32% per level
 ``check_eco_budget.py``    west-edge port paths with the ECO overlay        534 ps in, 480 ps out
+``scan_shift.py``          a shift through every chain (section 4)          length, inversion, order as traced
+``flat_timing.tcl``        the hierarchy timed flat (section 5)             setup and hold slack at least 0,
+                           clock arrival at every flip-flop                 skew 100 ps, insertion 595 ps
+``check_ir_sum.py``        top's drop plus the worst partition's            at most 2.5% per rail
 =========================  ===============================================  ==============================
 
 At the top, the pin edges are those of the plan: ``trv*`` and ``rsp*`` on the
@@ -57,8 +63,99 @@ Script                     Input                                              Re
 ``check_slvt.py``          the bank netlist with every RVT cell made SLVT     90.3%, FAIL, exit 1
 ``check_slvt.py``          a netlist that does not exist                      FAIL, exit 1
 ``check_eco_budget.py``    the top without its partitions' views              FAIL (not found), exit 1
+``scan_shift.py``          the bank's placed netlist with the scan inputs of  chain 0 traced at 1,649 flops, order differs
+                           chain 0's 11th and 12th flops swapped              at position 10, 1 flop on no chain, FAIL
+``scan_shift.py``          in the same run, ``scan_en`` cut from the          chain 2 shows no shifted pattern, 817 flops
+                           501st flop of chain 2                              in the wrong state, FAIL, exit 1
+``flat_timing.tcl``        the placed netlists of the three levels            each routed netlist and parasitics file named
+                                                                              as not read, FAIL, exit 1
+``flat_timing.tcl``        the placed netlists with clocks propagated,        skew 5,082.7 ps, insertion 19,519.0 ps, FAIL
+                           before any clock tree
+``check_ir_sum.py``        reports written by hand, VDD 1.40% at the top      VDD 2.70%, FAIL, exit 1
+                           and 1.30% in the bank
+``check_ir_sum.py``        no sign-off report of the top                      FAIL (not found), exit 1
 =========================  =================================================  ==============================================
 
 The ECO budget check has not yet timed a placed top, because the partitions'
 views do not exist yet. Its failure on a path that misses the budget is
 therefore still to be seen.
+
+No level has yet been routed and signed off, so the flat timing has read no
+parasitics and the IR sum no real report. The item of each supply net in the
+report's IR check is taken to carry its drop as a percentage.
+
+4 Scan Shift
+============
+
+``scan_shift.py`` proves that every scan chain of a level's netlist shifts.
+It traces each chain from ``scan_in`` to ``scan_out`` through buffers and
+inverters, and at the top through each partition's own chains, so that the
+length of the chain, its inversion and the position of every flop follow
+from the netlist. Since the kit's SDFH flops have only the QN output, every
+flop inverts the shifted data, and the expected inversion of a chain is the
+count of its flops and inverters. The traced order must equal the stitch
+record of the flow (``reports/scan_chains.txt`` beside the netlist).
+
+The netlist is then simulated in Verilator with the kit's cell models and
+the project's SRAM models. The models exist for RVT only, so the copy under
+simulation takes RVT names. Every scan input in that copy is held from the
+falling clock edge, because the clock buffers and gates would otherwise
+race the flops in a simulation without delays. With ``scan_mode`` and
+``scan_en`` at 1, both clocks running together and every other input at 0,
+a random pattern is shifted for 160 cycles more than the longest chain. The
+results are given in the table below.
+
+================  ==============================================  ==================================
+Figure            Meaning                                         Passes when
+================  ==============================================  ==================================
+traced            flops on the chain in the netlist
+seen              cycles after which ``scan_out`` repeats the     equal to traced
+                  pattern
+inverts           inversion seen and traced (0 or 1)              equal
+wrong state       flops whose state after the load is not the     0
+                  bit of their traced position
+order             traced order against the stitch record          same
+================  ==============================================  ==================================
+
+A chain that cannot be traced, a chain that ends on another ``scan_out``
+bit, and any scan flop on no chain also fail. The top is checked as one
+hierarchy with its 25 chains, the partitions being read from their own
+netlists.
+
+5 Flat Timing
+=============
+
+``flat_timing.tcl`` times the whole hierarchy flat, which the sign-off
+command does not do. Each partition instance takes its level's final
+netlist and parasitics (``read_spef -path``), and the top's SDC of the mode
+is read with the clocks propagated. Four sessions are run by ``make
+flat-timing``: setup at the slow corner and hold at the fast corner, each
+in ``func`` and ``shift``. Each prints its worst slack, total negative slack
+and failing endpoint count, the worst paths, and the clock arrival at every
+flip-flop of each clock. Its limits are given in the table below.
+
+================================  =====================
+Figure                            Limit
+================================  =====================
+worst setup slack (SS)            at least 0 ps
+worst hold slack (FF)             at least 0 ps
+spread of arrival over the flops  at most 100 ps
+latest arrival at any flop        at most 595 ps
+================================  =====================
+
+The routed netlists and parasitics are read from the sign-off folders
+(``layout/final.v``, ``parasitics/CORNER.spef``). A level that has none is
+read from its latest netlist under ``build/``, and a placed one is timed
+with ideal clocks. The run then names every file that it could not read and
+fails, whatever its slack.
+
+6 IR Drop Across Levels
+=======================
+
+The static drop of a partition adds to that of the top above it.
+``check_ir_sum.py`` reads the sign-off reports of the three levels, adds the
+top's drop on each rail to the largest drop of either partition on that
+rail, and fails above 2.5%. A report without the IR check, a check that did
+not end in pass or fail, and a rail without a figure all fail. Where a
+report gives the worst net only, that figure is taken for every rail, which
+can only overstate the sum.
