@@ -7,7 +7,8 @@ of the bank partition (``cache_bank``) and one ray-state partition
 (``ray_state``). The partitions are hardened first, each with its own
 floorplan, power grid and scan chains, and the top places them as blocks
 around a T of its own logic. The sizes below follow from the synthesis of
-commit 7b559b8 and from the specification, section 11.
+the RTL at the commits that section 1 names, and from the specification,
+section 11.
 
 1 Partition Outlines
 ====================
@@ -19,28 +20,29 @@ of the synthesized netlist with the extra width of the scan flops added,
 since every flop is swapped for its scan twin (SDFHx1 is 0.073 um2 larger
 than DFFHQNx1) before placement. Taps and end caps count as cells, and the
 macros count with the area of their abstracts. Placement then adds buffers
-and larger sizes: 1.2% of the area in the bank and 2.1% in ``ray_state``,
-whose wide MSHR selects take most of its repair. The bank's core is sized to
-its target at the floorplan, and ``ray_state``'s to 51.5%, so that both stay
-within a point of the target from the floorplan to the placed design. The
-derivation is given in the table below.
+and larger sizes, about 1% of the area in the bank and 2% in ``ray_state``,
+whose wide MSHR selects take most of its repair. The cores are therefore
+sized half a point below the target at the floorplan (53.5% and 51.5%), so
+that both stay within a point of it from the floorplan to the placed design.
+The derivation is given in the table below.
 
 ============================== ============ ============
 Item                           cache_bank   ray_state
 ============================== ============ ============
-synthesized cells              25,115       36,448
-flip-flops                     6,980        8,190
-cell area (um2)                3,749.5      5,169.8
-scan flops, extra area (um2)   508.9        596.8
-taps and end caps (um2)        82.3         67.3
+synthesized at commit          ebead3c      8dcb83d
+synthesized cells              25,625       38,030
+flip-flops                     7,120        9,170
+cell area (um2)                3,831.0      5,535.1
+scan flops, extra area (um2)   519.0        668.5
+taps and end caps (um2)        83.0         68.0
 macro area (um2)               5,890.4      3,170.2
-area in the core (um2)         10,231       9,004
-utilization at the floorplan   54.0%        51.5%
-core area (um2)                18,942.9     17,484.4
-core W x H (um)                173.232 x    159.894 x
-                               109.350      109.350
-die W x H (um)                 175.392 x    162.054 x
-                               111.510      111.510
+area in the core (um2)         10,323       9,442
+utilization at the floorplan   53.5%        51.5%
+core area (um2)                19,296.3     18,333.9
+core W x H (um)                174.312 x    165.618 x
+                               110.700      110.700
+die W x H (um)                 176.472 x    167.778 x
+                               112.860      112.860
 ============================== ============ ============
 
 The core lies 1.08 um (four rows) inside the die on every side. Its width is
@@ -53,7 +55,9 @@ The first synthesis of the bank (commit c0dcd24, 21,807 cells) gave a core
 of 17,843 um2 (172.044 x 107.190 um die). The bank grew by 15% with its
 three-entry response FIFO and stack queue, which would have put it at 57%,
 so the outlines were derived again from the synthesis of commit 7b559b8.
-They are derived once more, the same way, at RTL freeze.
+``ray_state`` grew again at commit 8dcb83d, by 980 flops of miss queues,
+and the bank at ebead3c, and both were derived once more. They are derived
+again, the same way, at RTL freeze.
 
 2 Die
 =====
@@ -68,23 +72,26 @@ them:
 * W/2 = m + 2w + c + m, with the bank width w and the channel c = 12 um.
 * W = 1.6 H and w h equals the bank's die area at 54%.
 
-With h = 111.51 um this gives H/2 = 229.51 um, which is rounded up to whole
-rows. The figures are given in the table below.
+With h = 112.86 um this gives H/2 = 230.86 um, which is rounded up to whole
+rows (231.12 um), and W to an even number of sites. The figures are given in
+the table below.
 
 ======================== ===================================================
 Item                     Value
 ======================== ===================================================
-die W x H                735.372 x 459.540 um (1.6002:1)
-notch                    x above 367.686 um and y above 229.770 um
-die area                 253,450 um2
-bank quarter width       367.686 um, of which the banks and channel take 362.784
-spine, west of the stem  y 114.51 to 246.51 um (132 um between the halos)
-spine, under the notch   y 114.51 to 228.69 um (114.18 um)
-stem                     x 335.736 to 367.776 um, y 1.08 to 114.51 um
+die W x H                739.692 x 462.240 um (1.6002:1)
+notch                    x above 369.846 um and y above 231.120 um
+die area                 256,436 um2
+bank quarter width       369.846 um, of which the banks and channel take 364.944
+spine, west of the stem  y 115.86 to 247.86 um (132 um between the halos)
+spine, under the notch   y 115.86 to 230.04 um (114.18 um)
+stem                     x 337.842 to 369.936 um, y 1.08 to 115.86 um
 ======================== ===================================================
 
 The partitions are placed at the lower-left corners given in the table
-below, in um with the origin at the die's south-west corner. The top's own
+below, in um with the origin at the die's south-west corner. A partition's
+x lies on the 0.144 um grid on which its M3 and M5 pins meet their tracks,
+rounded towards the side that keeps the channels narrow. The top's own
 rows exist only in the spine and the stem, one halo (1 um) clear of every
 partition, so the channels between partitions stay plain and the corners of
 the quarters outside the T hold no cells.
@@ -92,14 +99,14 @@ the quarters outside the T hold no cells.
 ============= ==================== ============= ===========================
 Instance      Lower left           Orientation   Pin edge
 ============= ==================== ============= ===========================
-u_bank0       (2.016, 247.510)     R0            south, facing the spine
-u_bank1       (189.360, 247.510)   R0            south, facing the spine
-u_bank2       (367.776, 2.000)     MX            north, facing the spine
-u_bank3       (555.120, 2.000)     MX            north, facing the spine
-u_ray_state   (175.248, 2.000)     R0            north, facing the spine
+u_bank0       (2.016, 248.860)     R0            south, facing the spine
+u_bank1       (190.368, 248.860)   R0            south, facing the spine
+u_bank2       (369.936, 2.000)     MX            north, facing the spine
+u_bank3       (558.288, 2.000)     MX            north, facing the spine
+u_ray_state   (170.064, 2.000)     R0            north, facing the spine
 ============= ==================== ============= ===========================
 
-Bank 0 and bank 1 stand 11.952 um apart, and so do bank 2 and bank 3. Both
+Bank 0 and bank 1 stand 11.880 um apart, and so do bank 2 and bank 3. Both
 channels are plain and under the 12 um limit.
 
 3 Spine
@@ -114,18 +121,18 @@ that is buffered along the spine counts once at each cut.
 ====== ================================ ============== ========== ============
 Cut    Position                         Specification  Measured   Height (um)
 ====== ================================ ============== ========== ============
-C1     x = 90, across bank 0            1,359          2,214      87
-C2     x = 183.4, bank 0 to bank 1      2,789          2,996      117
-C3     x = 340, ray_state to junction   3,008          3,546      139
-C4     x = 367, junction to bank 2      2,881          3,049      120
-C5     x = 549.1, bank 2 to bank 3      2,133          1,607      63
+C1     x = 90, across bank 0            1,359          2,156      85
+C2     x = 184.4, bank 0 to bank 1      2,789          3,052      120
+C3     x = 336, ray_state to junction   3,008          3,705      145
+C4     x = 369.5, junction to bank 2    2,881          3,055      120
+C5     x = 552.4, bank 2 to bank 3      2,133          1,605      63
 C6     y = 55, across the stem          628            583        23 (width)
 ====== ================================ ============== ========== ============
 
-Cuts C3 and C4 ask for 139 um and 120 um against the 132 um and 114 um
-between the halos, so the spine runs at about 74% of its tracks there. The
+Cuts C3 and C4 ask for 145 um and 120 um against the 132 um and 114 um
+between the halos, so the spine runs at 74% to 77% of its tracks there. The
 trial global route of the placed top finds it routable (3% of the die over
-100% of the easy capacity, none of it beyond 120%). The spine is kept at the
+100% of the easy capacity, none of it beyond 118%). The spine is kept at the
 specification's height until global routing gives its overflow, and is made
 taller by the difference if that route overflows at C3 or C4.
 
@@ -160,10 +167,10 @@ south edge, where the L2 ports have only the stem's width.
 ==================== ==================================== =======
 Group                Edge and span                         Ports
 ==================== ==================================== =======
-trv0_*, trv1_*       west, y 114.51 to 246.51 um           150
+trv0_*, trv1_*       west, y 115.86 to 247.86 um           150
 rsp0_*, rsp1_*       west, with the requests               1,174
-l2req_*, l2fill_*    south, x 336.7 to 366.8 um            583
-clk, rst_n           notch floor, from x = 369.702 um      2
+l2req_*, l2fill_*    south, x 338.8 to 368.9 um            583
+clk, rst_n           notch floor, from x = 371.862 um      2
 apb_*                notch floor, after clk and rst_n      83
 scan_*               notch floor, after APB                52
 ==================== ==================================== =======
@@ -179,28 +186,28 @@ each group by name.
 --------
 
 The eight macros stand against the north edge of the bank, away from the
-port edge, so that a 25 um strip along the south edge holds the input queue
+port edge, so that a 27 um strip along the south edge holds the input queue
 and the response registers. A fakeram has all its pins on one side, read
 data at its lower end and address, enables and clock at its upper end. The
 four data macros form two mirrored pairs, each facing a channel of its own
 datapath. The tag macros stand in two stacks level with the data address
 pins, facing a channel of tag compare logic between the pairs. Neighbouring
 columns without a channel stand two halos apart, so no row is left between
-them, and the three channels share the rest of the width equally (30 um
+them, and the three channels share the rest of the width equally (30.4 um
 each). The
 placement is given in the table below.
 
 =========== ================= ============= ====================== =========
 Instance    Master            Orientation   Lower left (um)        Pins face
 =========== ================= ============= ====================== =========
-u_data0     fakeram_256x128   MY            (1.080, 26.400)        east
-u_data1     fakeram_256x128   R0            (47.824, 26.400)       west
-u_tag0      fakeram_32x46     MY            (66.544, 99.216)       east
-u_tag1      fakeram_32x46     MY            (66.544, 86.016)       east
-u_tag2      fakeram_32x46     R0            (102.648, 99.216)      west
-u_tag3      fakeram_32x46     R0            (102.648, 86.016)      west
-u_data2     fakeram_256x128   MY            (110.728, 26.400)      east
-u_data3     fakeram_256x128   R0            (157.592, 26.400)      west
+u_data0     fakeram_256x128   MY            (1.080, 27.744)        east
+u_data1     fakeram_256x128   R0            (48.202, 27.744)       west
+u_tag0      fakeram_32x46     MY            (66.922, 100.560)      east
+u_tag1      fakeram_32x46     MY            (66.922, 87.360)       east
+u_tag2      fakeram_32x46     R0            (103.404, 100.560)     west
+u_tag3      fakeram_32x46     R0            (103.404, 87.360)      west
+u_data2     fakeram_256x128   MY            (111.484, 27.744)      east
+u_data3     fakeram_256x128   R0            (158.672, 27.744)      west
 =========== ================= ============= ====================== =========
 
 The data and tag macros are found by their masters and taken in the order
@@ -271,7 +278,7 @@ The macros bring VDD and VSS as M4 bars across their width. The M5 straps
 over each macro meet them and rise to the M6 straps.
 
 The rails carry little current between straps. A bank draws about 32 mW of
-macros and an estimated 7 mW of cells on 18,943 um2, which is 2.9 uA per um2
+macros and an estimated 7 mW of cells on 19,296 um2, which is 2.9 uA per um2
 at 0.70 V. A VDD rail feeds a strip 0.54 um wide and is about 28 ohm per um
 (M1 and M2 in parallel), so between M5 straps 5.4 um apart it drops
 2.9 uA/um2 x 0.54 um x 28 ohm/um x 5.4^2 um2 / 8, which is 0.2 mV. An M5
@@ -314,9 +321,9 @@ are given in the table below.
 =========== ======================= ========== ===========================
 Level       Chains (scan_in bits)   Clock      Flops per chain
 =========== ======================= ========== ===========================
-cache_bank  4 (3:0)                 clk        1,745
-ray_state   4 (3:0)                 clk        2,046 to 2,048
-node_cache  4 (3:0)                 clk        1,966 to 1,967
+cache_bank  4 (3:0)                 clk        1,780
+ray_state   4 (3:0)                 clk        2,291 to 2,293
+node_cache  4 (3:0)                 clk        1,965 to 1,967
 node_cache  1 (4)                   apb_pclk   125
 =========== ======================= ========== ===========================
 

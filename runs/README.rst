@@ -30,11 +30,23 @@ r07   node_cache   7b559b8   placement          -70.8      -212.0     not run  3
 r08   cache_bank   79a94f8   placement          +19.5      0          not run  0%, routes       not run   10,350 (54.6%)
 r08   ray_state    79a94f8   placement          +49.7      0          not run  3%, routes       not run   9,203 (52.6%)
 r08   node_cache   79a94f8   placement          -40.0      -114.7     not run  3%, routes       not run   103,002 (30.7%)
+r09   cache_bank   8dcb83d   placement          +46.4      0          not run  1%, routes       not run   10,402 (54.9%)
+r09   ray_state    8dcb83d   placement          +39.9      0          not run  3%, routes       not run   9,651 (52.6%)
+r09   node_cache   8dcb83d   placement          -61.0      -199.8     not run  3%, routes       not run   103,686 (30.9%)
+r10   cache_bank   ebead3c   placement          +57.4      0          not run  0%, routes       not run   10,455 (55.2%)
+r10   ray_state    ebead3c   placement          +39.9      0          not run  3%, routes       not run   9,651 (52.6%)
+r10   node_cache   ebead3c   placement          -5.2       -5.2       not run  4%, routes       not run   103,835 (31.0%)
+r11   cache_bank   6725bac   placement          +75.4      0          not run  0%, routes       not run   10,448 (54.1%)
+r11   ray_state    6725bac   placement          +45.5      0          not run  3%, routes       not run   9,662 (52.7%)
+r11   node_cache   6725bac   placement          +29.7      0          not run  3%, routes       not run   105,283 (31.0%)
 ===== ============ ========= ================== ========== ========== ======== ================ ========= =====================
 
 Runs r01 and r02 ran the flow of commit 21a01d0 in the shared working tree,
 whose RTL then held edits that were not yet committed. Runs r03 to r06 ran
 the top's scripts as they were being written, which commit 7b559b8 holds
 with their fixes, on partitions placed from the same working tree. Run r07 ran all three levels
-from a clean export of commit 7b559b8, and r08 from one of commit 79a94f8,
-with the outlines of ``doc/floorplan.rst``, section 1.
+from a clean export of commit 7b559b8, r08 from one of commit 79a94f8 and
+r09 from one of commit 8dcb83d with the ``ray_state`` outline of 336ca96,
+r10 from one of commit ebead3c, and r11 from one of commit d07971e with the
+partition positions of 6725bac, each with the outlines of
+``doc/floorplan.rst``, section 1, as they stood.
