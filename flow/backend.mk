@@ -35,15 +35,25 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/6_final.odb
 	    -rd in_files="$(CELL_GDS)" -r $(FLOW_HOME)/util/def2stream.py \
 	    > $(BUILD)/$(1)/logs/stream.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/stream.log; false; }
 
+# Each corner's view is written in a session of its own.
+$(BUILD)/$(1)/views/final_%.done: $(BUILD)/$(1)/6_final.odb flow/finish.tcl
+	@mkdir -p $(BUILD)/$(1)/views
+	$$($(1)_ENV) VIEW_CORNER=$$* CELL_LIBS="$$(CELL_LIBS_$$*)" $(PNR_RUN) \
+	    -log $(BUILD)/$(1)/logs/views_final_$$*.log flow/finish.tcl > /dev/null 2>&1 \
+	    || { tail -30 $(BUILD)/$(1)/logs/views_final_$$*.log; false; }
+	$(PNR_CHECK) $(BUILD)/$(1)/logs/views_final_$$*.log
+	touch $$@
+
 cts-$(1):     $(BUILD)/$(1)/4_cts.odb
 route-$(1):   $(BUILD)/$(1)/5_route.odb
 final-$(1):   $(BUILD)/$(1)/6_final.odb
 gds-$(1):     $(BUILD)/$(1)/final.gds
+views-final-$(1): $(foreach corner,$(CORNERS),$(BUILD)/$(1)/views/final_$(corner).done)
 
 signoff-$(1): $(BUILD)/$(1)/final.gds
 	$(SIGNOFF) run signoff/$(1).toml --out $(SIGNOFF_OUT)/$(1)
 
-.PHONY: cts-$(1) route-$(1) final-$(1) gds-$(1) signoff-$(1)
+.PHONY: cts-$(1) route-$(1) final-$(1) gds-$(1) views-final-$(1) signoff-$(1)
 endef
 
 # $(1) level, $(2) stage script

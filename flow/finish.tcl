@@ -1,6 +1,52 @@
 # ============================================================================
-# finish.tcl : fill, final database and extracted timing
+# finish.tcl : fill, final database, extracted timing and views
 # ============================================================================
+
+set ::clock_tree_built 1
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+# A run with VIEW_CORNER set writes that corner's views of the final
+# database and nothing else. It loads that corner alone, since with several
+# loaded every view takes the slow corner's clock-to-output, and reads the
+# constraints without their driving cell, which would count into every arc.
+if {[info exists ::env(VIEW_CORNER)]} {
+    set timing_model_view 1
+    set corner $::env(VIEW_CORNER)
+    set checkpoint 6_final
+    source flow/load.tcl
+    set views $out_dir/views
+    file mkdir $views
+
+    extract_parasitics -for_timing
+    write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib
+
+    if {$corner eq "slow"} {
+        write_abstract_lef -bloat_occupied_layers $views/$level.lef
+
+        # Pin order, along the edge
+        set order [open $views/${level}_pins.txt w]
+        puts $order [format "%-24s %-6s %-5s %10s %10s" port dir layer x_um y_um]
+        set rows {}
+        foreach bterm [$block getBTerms] {
+            if {[$bterm getSigType] in {POWER GROUND}} continue
+            foreach bpin [$bterm getBPins] {
+                foreach box [$bpin getBoxes] {
+                    lappend rows [list [$bterm getName] [string tolower [$bterm getIoType]] \
+                        [[$box getTechLayer] getName] \
+                        [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                        [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+                }
+            }
+        }
+        foreach row [lsort -real -index 3 [lsort -real -index 4 $rows]] {
+            puts $order [format "%-24s %-6s %-5s %10.3f %10.3f" {*}$row]
+        }
+        close $order
+    }
+    exit
+}
 
 define_corners slow fast
 foreach lib $::env(SLOW_LIBS) {
@@ -10,7 +56,6 @@ foreach lib $::env(FAST_LIBS) {
     read_liberty -corner fast $lib
 }
 
-set ::clock_tree_built 1
 set checkpoint 5_route
 source flow/load.tcl
 source flow/settings_backend_$level.tcl
