@@ -46,14 +46,6 @@ proc level_spef {level} {
     return [lindex $found 0]
 }
 
-# The extractor's hierarchy divider is taken from each file's header.
-proc read_parasitics {spef args} {
-    set divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
-    sta::set_path_divider $divider
-    read_spef {*}$args $spef
-    sta::set_path_divider /
-}
-
 # ----------------------------------------------------------------------------
 # Design
 # ----------------------------------------------------------------------------
@@ -84,13 +76,13 @@ foreach level {cache_bank ray_state} {
 foreach {instance level} $partitions {
     set spef [dict get $level_spefs $level]
     if {$spef ne ""} {
-        read_parasitics $spef -path $instance
+        read_spef -path $instance $spef
         lappend spefs "$instance $spef"
     }
 }
 set top_spef [level_spef node_cache]
 if {$top_spef ne ""} {
-    read_parasitics $top_spef
+    read_spef $top_spef
 }
 
 # ----------------------------------------------------------------------------
@@ -104,7 +96,7 @@ source constraints/node_cache_${mode}.sdc
 # The SDC's set_load is not seen on a net whose parasitics were read first,
 # so the top's parasitics are read again.
 if {$top_spef ne ""} {
-    read_parasitics $top_spef
+    read_spef $top_spef
 }
 
 puts "flat_timing: mode $mode, corner $corner"
