@@ -115,7 +115,7 @@ def read_netlist(path):
             position += 1
             source = expression()
             position += 1
-            for index, (left, right) in enumerate(zip(target, source)):
+            for left, right in zip(target, source):
                 netlist.instances[f"assign {left}"] = ("assign", {"A": [right], "Y": [left]})
         elif token == "endmodule":
             position += 1
@@ -346,7 +346,6 @@ def kit_netlist(source, target):
         text = text[:end] + block + text[end:]
     with open(target, "w") as copy:
         copy.write(text)
-    return len(held)
 
 
 def simulate(work, netlist, sources, chains, streams, cycles, timeout):
@@ -381,7 +380,7 @@ def simulate(work, netlist, sources, chains, streams, cycles, timeout):
         try:
             with open(log, "w") as output:
                 result = subprocess.run(arguments, cwd=work, stdout=output, stderr=subprocess.STDOUT,
-                                        timeout=timeout, env=dict(os.environ, OBJCACHE=""))
+                                        timeout=timeout)
         except subprocess.TimeoutExpired:
             raise CheckError(f"the simulator's {step} ran past {timeout} s (log {log})")
         if result.returncode != 0:
