@@ -1,0 +1,104 @@
+# ============================================================================
+# finish_node_cache.tcl : top fill, final database and extracted timing
+# ============================================================================
+
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) {
+    read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+    read_liberty -corner fast $lib
+}
+
+set ::clock_tree_built 1
+set checkpoint 5_route
+source flow/load.tcl
+source flow/settings_backend_$level.tcl
+set reports $out_dir/reports
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+# Plain fillers only, since decap cells placed after routing can break the
+# spacing to wires on M1.
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+check_supplies
+
+# ----------------------------------------------------------------------------
+# Final views
+# ----------------------------------------------------------------------------
+# Written ahead of extraction, which drops the router's patches.
+write_db      $out_dir/6_final.odb
+write_def     $out_dir/final.def
+write_verilog $out_dir/6_final.v
+
+# ----------------------------------------------------------------------------
+# Bumps
+# ----------------------------------------------------------------------------
+# VDD and VSS bumps stand in a checkerboard at bump_pitch over the L. Each
+# pad feeds the M9 straps of its own net that lie under it, at three points
+# along each strap, and the sign-off drop analysis takes these points as its
+# sources. The list is written beside the sign-off configuration, which must
+# also be read on a clean checkout.
+set straps {VDD {} VSS {}}
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
+            dict lappend straps $net_name [list \
+                [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [$box yMin]] [microns [$box yMax]]]
+        }
+    }
+}
+
+set half [expr {$bump_pad / 2.0}]
+set sources {VDD {} VSS {}}
+set bumps {VDD 0 VSS 0}
+for {set column 0} {($column + 0.5) * $bump_pitch + $half <= $die_width} {incr column} {
+    for {set row 0} {($row + 0.5) * $bump_pitch + $half <= $die_height} {incr row} {
+        set x [expr {($column + 0.5) * $bump_pitch}]
+        set y [expr {($row + 0.5) * $bump_pitch}]
+        if {$x + $half > $notch_x && $y + $half > $notch_y} continue
+        set net_name [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
+        dict incr bumps $net_name
+        foreach strap [dict get $straps $net_name] {
+            lassign $strap strap_x low high
+            if {abs($strap_x - $x) > $half - 1.0} continue
+            foreach along {-6.0 0.0 6.0} {
+                set point_y [expr {$y + $along}]
+                if {$point_y >= $low && $point_y <= $high} {
+                    dict lappend sources $net_name [format {["M9", %.3f, %.3f]} $strap_x $point_y]
+                }
+            }
+        }
+    }
+}
+
+set bump_file [open $bump_list w]
+puts $bump_file "# Bump feed points of the top's grid, written by its finishing stage"
+puts $bump_file "\[power\]"
+foreach net_name {VDD VSS} {
+    puts $bump_file "sources.$net_name = \["
+    puts $bump_file "    [join [dict get $sources $net_name] ",\n    "],"
+    puts $bump_file "\]"
+    puts "bumps: [dict get $bumps $net_name] $net_name bumps, [llength [dict get $sources $net_name]] feed points"
+}
+close $bump_file
+
+# ----------------------------------------------------------------------------
+# Extracted timing
+# ----------------------------------------------------------------------------
+extract_parasitics -for_timing
+report_clock_latency
+report_clock_skew -corner slow
+report_clock_skew -corner fast -hold
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_design_area
+report_checks -corner slow -path_delay max -group_path_count 10 -fields {slew cap fanout} > $reports/final_setup.rpt
+report_checks -corner fast -path_delay min -group_path_count 10 -fields {slew cap fanout} > $reports/final_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt
