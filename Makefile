@@ -169,3 +169,5 @@ model:
 include scripts/checks.mk
 
 include flow/backend.mk
+
+include flow/backend_top.mk
