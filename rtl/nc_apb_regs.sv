@@ -210,7 +210,9 @@ module nc_apb_regs
   end
 
   // A base write waits while a transfer is in flight; nothing completes
-  // while the block is quiet.
+  // while the block is quiet. An access is answered from its access phase,
+  // not its setup phase, so that a reset pulse just before the setup phase
+  // has reached the registers through the synchronizer before data is read.
   always_ff @(posedge apb_pclk) begin
     if (!rst_n) begin
       apb_pready  <= 1'b0;
@@ -219,7 +221,7 @@ module nc_apb_regs
     end else if (apb_pready) begin
       apb_pready  <= 1'b0;
       apb_pslverr <= 1'b0;
-    end else if (apb_psel && !apb_quiet && !(base_write && busy)) begin
+    end else if (apb_psel && apb_penable && !apb_quiet && !(base_write && busy)) begin
       apb_pready  <= 1'b1;
       apb_pslverr <= ~mapped;
       apb_prdata  <= apb_pwrite ? 32'h0 : read_data;
