@@ -154,7 +154,7 @@ place: $(foreach level,$(LEVELS),place-$(level))
 # The top's early run reads the partitions' timing views, so both partitions
 # are placed as far as their views.
 ci:
-	$(SIGNOFF) run signoff/node_cache.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/node_cache.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) gpl-cache_bank
 	$(MAKE) eq-cache_bank
 	python3 scripts/check_floorplan.py
