@@ -1,6 +1,6 @@
-=========================================
+========================================
 r03 to r05: Faults of the Top Level Flow
-=========================================
+========================================
 
 The first runs of the top stopped three times before placement finished.
 Each fault was in the scripts, and each fix is in commit 7b559b8. The log
