@@ -122,6 +122,10 @@ bit, and any scan flop on no chain also fail. The top is checked as one
 hierarchy with its 25 chains, the partitions being read from their own
 netlists.
 
+A partition takes 3 to 5 minutes. The top took 35 minutes on a loaded
+machine, most of it in compiling the simulation, so the script allows two
+hours for each step before it fails.
+
 5 Flat Timing
 =============
 

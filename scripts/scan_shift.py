@@ -498,7 +498,7 @@ def main():
     parser.add_argument("--record", help="stitch record of the level (default: reports/scan_chains.txt beside it)")
     parser.add_argument("--build", default="build")
     parser.add_argument("--work", default="build/checks/scan_shift")
-    parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--timeout", type=int, default=7200)
     arguments = parser.parse_args()
 
     given = dict(item.split("=", 1) for item in arguments.partition)
