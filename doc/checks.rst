@@ -102,8 +102,8 @@ simulation takes RVT names. Every scan input in that copy is held from the
 falling clock edge, because the clock buffers and gates would otherwise
 race the flops in a simulation without delays. With ``scan_mode`` and
 ``scan_en`` at 1, both clocks running together and every other input at 0,
-a random pattern is shifted for 160 cycles more than the longest chain. The
-results are given in the table below.
+a random pattern is shifted for 160 cycles more than the longest chain. Its
+figures are given in the table below.
 
 ================  ==============================================  ==================================
 Figure            Meaning                                         Passes when
