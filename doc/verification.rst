@@ -135,9 +135,9 @@ traffic. The ``core_reset`` run now applies it across six edges.
 ------------------------
 
 The sign-off command runs coverage and mutants only when every run passes on
-the design, so with ``short_resets`` open both checks stop at that run. The
-figures below were measured at commit ``df4049e`` with the default seed, on a
-copy of the checkout whose bench leaves out ``short_resets``.
+the design. The figures below were measured at commit ``645ca2e``, the first
+at which every run passes, with the default seed. Lines and branches are those
+of the last run in which the command printed them (commit ``df4049e``).
 
 =======================  ===================  ==========
 Item                     Result               Bar
@@ -145,7 +145,7 @@ Item                     Result               Bar
 lines                    99.5% (1,533/1,541)  90%
 branches                 99.2% (703/709)      90%
 mutants, all             29 of 30             26 of 30
-mutants, control         19 of 20             14 of 20
+mutants, control         20 of 20             14 of 20
 =======================  ===================  ==========
 
 Two mutants were set aside by the command without proof, because they change
@@ -166,18 +166,19 @@ line state in bits 7:0, which is never read back. No earlier test used a node
 address with bit 50 set, so the tag bits above the ones in use had never been
 compared.
 
-Two mutants survive.
+One mutant survives.
 
-* The response FIFO of bank 1 without its reset. The banks drain their FIFOs
-  while a core reset of six edges lasts, so the stale entries never reach a
-  port. A reset of four edges with responses held in every bank is in the
-  ``short_resets`` run, which the mutant check cannot use while that run
-  fails on the design.
-* The APB side leaving reset without waiting for the core to freeze the
-  configuration crossing (``settled`` held at 1). The ``registers`` run
-  follows a fresh overflow with APB reset pulses of one to three edges and
-  reads STATUS three edges later, and the run still passes with the mutant.
-  A read in the edges right after the pulse is in ``short_resets``.
+* The response FIFO of bank 1 without its reset. While a core reset lasts,
+  the top's response arbiter keeps granting and its credit counters stand at
+  their reset value, so every bank FIFO is drained into the relay registers,
+  which are held in reset and drop what they take. A FIFO that keeps its
+  entries into the reset therefore shows nothing at the ports, at four edges
+  of reset (``short_resets``) as at six (``core_reset``). No port-level test
+  can tell the mutant apart, so it stays listed here as a weakness of the
+  bench rather than of the design.
+
+The earlier survivor in the APB reset sequencing (``settled`` held at 1) is
+caught by ``short_resets`` now that the run passes.
 
 3.3 Four-State Reset
 --------------------
