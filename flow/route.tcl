@@ -20,6 +20,36 @@ set_routing_layers -signal $route_layers -clock $clock_layers
 set_global_routing_layer_adjustment $route_layers $route_adjustment
 
 # ----------------------------------------------------------------------------
+# Strap ends at the pin edge
+# ----------------------------------------------------------------------------
+# The grid's vertical straps run on to the die edge, where the ports sit on
+# the same layer, and each port within a spacing of a strap's end broke the
+# end-of-line rules that the router cannot mend (154 markers in ray_state).
+# The straps are cut back to just past the core, which keeps every via to
+# the rails and the M6 straps.
+set core [$block getCoreArea]
+set top    [expr {[$core yMax] + [dbu $strap_overhang]}]
+set bottom [expr {[$core yMin] - [dbu $strap_overhang]}]
+set cut 0
+foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ni $pin_layers} continue
+            if {[$box yMax] <= $top && [$box yMin] >= $bottom} continue
+            set layer [$box getTechLayer]
+            set shape [$box getWireShapeType]
+            lassign [list [$box xMin] [expr {max([$box yMin], $bottom)}] \
+                          [$box xMax] [expr {min([$box yMax], $top)}]] x0 y0 x1 y1
+            odb::dbSBox_destroy $box
+            odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 $shape
+            incr cut
+        }
+    }
+}
+puts "route: $cut straps cut back to the core"
+
+# ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 # Any overflow stops the stage here.
@@ -59,12 +89,14 @@ if {$setup_worst < -$route_setup_reach} {
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $route_iterations -verbose 1
+set route_args [list -output_drc $reports/route_drc.rpt -droute_end_iter $route_iterations \
+    -droute_time_limit $route_time_limit -verbose 1]
+detailed_route {*}$route_args
 
 # ASAP7 states no antenna rules, so this normally finds nothing.
 if {[check_antennas -report_file $reports/antennas.rpt]} {
     repair_antennas
-    detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $route_iterations -verbose 1
+    detailed_route {*}$route_args
     check_antennas -report_file $reports/antennas.rpt
 }
 

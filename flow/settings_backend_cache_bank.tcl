@@ -26,6 +26,8 @@ set hold_margin            10
 set route_adjustment       0.25
 set route_setup_reach      30
 set route_iterations       64
+set route_time_limit       2400
+set strap_overhang         0.100
 
 # ----------------------------------------------------------------------------
 # Fill
