@@ -95,8 +95,9 @@ no tag forwarding                          ``stack``: allocation that evicts a s
 3.1 Bench
 ---------
 
-The figures of the last bench run, at commit ``df4049e``, are given in the
-table below. The run times are the simulator's wall times on a loaded machine.
+The figures of the bench run at commit ``df4049e`` are given in the table
+below. At ``645ca2e`` every run, ``short_resets`` included, passes with the
+same figures. The run times are the simulator's wall times on a loaded machine.
 
 =====================  ============  ==========  ============================================
 Run                    Result        Time (s)    Figures
@@ -113,23 +114,21 @@ Run                    Result        Time (s)    Figures
 total                                11.9
 =====================  ============  ==========  ============================================
 
-The ``short_resets`` run fails on the design and is listed in
-``tb/pending``. When ``apb_preset_n`` is low across one or two edges of
-``apb_pclk``, a read whose setup phase follows the pulse completes at the next
-edge, before the two-flop synchronizer has asserted the reset inside the
-block. The read returns the value written before the pulse, where the
-interface requires the reset values once the APB side leaves reset. The
-``registers`` run delays its reads by three APB edges after the same pulses,
-so it checks the reset state itself and passes.
+At commit ``df4049e`` the ``short_resets`` run failed on the design. When
+``apb_preset_n`` was low across one or two edges of ``apb_pclk``, a read whose
+setup phase followed the pulse completed at the next edge, before the
+two-flop synchronizer had asserted the reset inside the block, and returned
+the value written before the pulse. Commit ``645ca2e`` answers APB accesses
+from their access phase, and the run passes since.
 
-A core reset across exactly four edges also failed once. With the case
-placed at the end of the ``core_reset`` run, after a reset in mid-traffic,
-``l2fill_ready`` rose before ``trv*_ready``, and responses to rays 32 and 34,
-accepted before the reset, left the block after it. The interface states
-that from the fourth edge the reset holds, that such requests get no
-response, and that both readies rise together. The same case at the end of
-the ``short_resets`` run passes, so the outcome depends on the phase of the
-traffic. The ``core_reset`` run now applies it across six edges.
+A core reset across exactly four edges also failed once at ``df4049e``. With
+the case placed at the end of the ``core_reset`` run, after a reset in
+mid-traffic, ``l2fill_ready`` rose before ``trv*_ready``, and responses to
+rays 32 and 34, accepted before the reset, left the block after it. At
+``645ca2e`` the ``core_reset`` run applies that case across four edges again,
+and it passes. The cause of the earlier failure was not found, and since the
+outcome depended on the phase of the traffic it may still be present. It is
+listed as open in section 4.
 
 3.2 Coverage and Mutants
 ------------------------
@@ -206,8 +205,10 @@ The following behaviour is not checked, or is checked only in part.
 
 * A core reset shorter than four edges. The interface states the outcome only
   from the fourth edge after ``rst_n`` falls. With the pin low across a single
-  edge, responses held in the banks left the block after the reset, as they
-  do at four edges.
+  edge, responses held in the banks left the block after the reset.
+* The four-edge core reset that failed once at ``df4049e`` (section 3.1). It
+  passes at ``645ca2e`` in the ``core_reset`` and ``short_resets`` runs, but
+  its cause was not found, so a traffic phase that shows it may remain.
 * The core reset released before the APB reset has frozen the configuration
   crossing, from an unknown start. The configuration acknowledge then stays
   unknown in four-state simulation and the core never accepts a request. In

@@ -1517,7 +1517,7 @@ module node_cache_tb;
     pop_all(0, RAYS - 1);
     drain();
 
-    core_reset_held_responses(6);
+    core_reset_held_responses(4);
     drain();
   endtask
 
