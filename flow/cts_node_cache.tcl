@@ -177,8 +177,7 @@ proc register_mean {corner} {
 }
 
 # Pin arrival less its mark, for each partition
-proc partition_errors {} {
-    set mean [register_mean slow]
+proc partition_errors {mean} {
     set errors {}
     foreach iterm $::partition_pins {
         set inst [$iterm getInst]
@@ -203,7 +202,7 @@ estimate_parasitics -placement
 set step [expr {[arrival [get_pins [[$probe getInst] getName]/Y] slow] - $before}]
 puts [format "cts: one delay buffer adds %.1f ps" $step]
 
-set late [tcl::mathfunc::max {*}[dict values [partition_errors]]]
+set late [tcl::mathfunc::max {*}[dict values [partition_errors [register_mean slow]]]]
 if {$late > $trunk_tolerance} {
     set count [expr {int(ceil($late / $step))}]
     foreach load $leaf_loads {
@@ -213,9 +212,10 @@ if {$late > $trunk_tolerance} {
     puts "cts: leaf trees delayed by $count buffers"
 }
 
+set mean [register_mean slow]
 for {set round 0} {$round < 3} {incr round} {
     set changed 0
-    dict for {name error} [partition_errors] {
+    dict for {name error} [partition_errors $mean] {
         set count [expr {int(round(-$error / $step))}]
         if {$count > 0} {
             insert_delay [dict get $trunk_heads $name] [string map {. _} $name] $count
@@ -225,6 +225,25 @@ for {set round 0} {$round < 3} {incr round} {
     if {!$changed} break
     detailed_placement
     estimate_parasitics -placement
+}
+
+# What is left, within half a step, is trimmed by the strength of each
+# chain's head buffer, which drives the chain's first segment.
+foreach iterm $partition_pins {
+    set name [[$iterm getInst] getName]
+    set head [[dict get $trunk_heads $name] getInst]
+    set best [[$head getMaster] getName]
+    set best_error [expr {abs([dict get [partition_errors $mean] $name])}]
+    foreach master $trunk_trim_buffers {
+        $head swapMaster [$db findMaster $master]
+        set error [expr {abs([dict get [partition_errors $mean] $name])}]
+        if {$error < $best_error} {
+            set best $master
+            set best_error $error
+        }
+    }
+    $head swapMaster [$db findMaster $best]
+    puts [format "cts: head of the trunk to %s is %s, %.1f ps from its mark" $name $best $best_error]
 }
 global_connect
 detailed_placement

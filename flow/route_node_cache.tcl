@@ -17,7 +17,9 @@ source flow/settings_backend_$level.tcl
 set reports $out_dir/reports
 
 set_routing_layers -signal $route_layers -clock $clock_layers
-set_global_routing_layer_adjustment $route_layers $route_adjustment
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # ----------------------------------------------------------------------------
 # Global route
@@ -32,8 +34,14 @@ report_worst_slack -min
 # ----------------------------------------------------------------------------
 # Repair on global routes
 # ----------------------------------------------------------------------------
+# Timing by the tables alone, as sign-off reads it.
+set_signoff_aim -placed
+
+# The electrical repair is left to the tree stage. On global routes it takes
+# every net that runs into or over a partition for one that needs sharper
+# edges, and put 47,000 buffers into 43,600 nets of the top, which no limit
+# asks for.
 global_route -start_incremental
-repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

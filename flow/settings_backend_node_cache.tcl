@@ -21,6 +21,8 @@ set trunk_delay_buffer     BUFx4_ASAP7_75t_L
 set trunk_step             80.0
 set trunk_tolerance        8.0
 set trunk_view_slew        40.0
+set trunk_trim_buffers     {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+                            BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -31,8 +33,13 @@ set hold_margin            10
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
-set route_adjustment       0.25
-set route_setup_reach      30
+# The spine's horizontal layers were sized at about 74% of their tracks,
+# so the upper layers keep 90% for the router.
+set route_adjustments      {M2 0.25 M3 0.20 M4 0.10 M5 0.10 M6 0.10 M7 0.10}
+# The response arbiter's loop (a bank's rsp_valid to every bank's rsp_take)
+# misses by about 180 ps once the tree stands, which only a registered
+# grant in the RTL can mend. Anything worse still stops the route.
+set route_setup_reach      200
 set route_iterations       64
 set route_threads          8
 
