@@ -1,7 +1,7 @@
 # ============================================================================
 # node_cache.toml : sign-off of the top level
 # ============================================================================
-include = "signoff/node_cache.limits.toml"
+include = ["signoff/node_cache.limits.toml", "signoff/node_cache_bumps.toml"]
 design  = "design.json"
 
 # ----------------------------------------------------------------------------
@@ -53,17 +53,21 @@ model = ["sim/fakeram7_128x64.sv"]
 # ----------------------------------------------------------------------------
 # Hardened partitions
 # ----------------------------------------------------------------------------
+# The views are written from each partition's final database, and the
+# level check reads the verdict of each partition's own full run.
 [[macro]]
-name = "cache_bank"
-lef  = "build/cache_bank/views/cache_bank.lef"
-gds  = "build/cache_bank/final.gds"
-lib  = { slow = "build/cache_bank/views/cache_bank_slow.lib", typical = "build/cache_bank/views/cache_bank_typical.lib", fast = "build/cache_bank/views/cache_bank_fast.lib" }
+name   = "cache_bank"
+lef    = "build/cache_bank/views/cache_bank.lef"
+gds    = "build/cache_bank/final.gds"
+report = "/var/cache/nc/signoff/cache_bank/report.json"
+lib    = { slow = "build/cache_bank/views/cache_bank_slow.lib", typical = "build/cache_bank/views/cache_bank_typical.lib", fast = "build/cache_bank/views/cache_bank_fast.lib" }
 
 [[macro]]
-name = "ray_state"
-lef  = "build/ray_state/views/ray_state.lef"
-gds  = "build/ray_state/final.gds"
-lib  = { slow = "build/ray_state/views/ray_state_slow.lib", typical = "build/ray_state/views/ray_state_typical.lib", fast = "build/ray_state/views/ray_state_fast.lib" }
+name   = "ray_state"
+lef    = "build/ray_state/views/ray_state.lef"
+gds    = "build/ray_state/final.gds"
+report = "/var/cache/nc/signoff/ray_state/report.json"
+lib    = { slow = "build/ray_state/views/ray_state_slow.lib", typical = "build/ray_state/views/ray_state_typical.lib", fast = "build/ray_state/views/ray_state_fast.lib" }
 
 # ----------------------------------------------------------------------------
 # Scan
