@@ -6,8 +6,8 @@ Node Cache Design Review
 =======
 
 The architecture plan was reviewed against the requirements before any design
-work, by reviewers who had no part in the plan. They worked concrete cases
-through it and reported only faults that they could show. A second review of
+work, independently of its writing. The review worked concrete cases through
+the plan and reports only faults that it could show. A second review of
 the plan added six cases. This document keeps the result. Each row gives the
 failing case, its severity, the fix now in the Node Cache Specification or the
 reason for none, and the bench run or protocol model that is to show it.
