@@ -38,7 +38,7 @@ foreach box $::env(BLACKBOXES) {
 read_rtl {*}$read_options {*}$::env(RTL_FILES)
 link_design $top
 
-read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SDC)
+read_sdc -read_dir $::env(SDC_INCLUDE_DIR) $::env(SDC)
 
 # ----------------------------------------------------------------------------
 # Build
