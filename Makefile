@@ -55,9 +55,9 @@ RTL_FILES := $(wildcard rtl/*_pkg.sv) \
              $(filter-out %_pkg.sv rtl/fakeram%,$(sort $(wildcard rtl/*.sv)))
 SDC_DIR   ?= constraints
 SDC_MODE  ?= func
-SDC_HELPER_DIR := /opt/signoff
+SDC_INCLUDE_DIR := /opt/signoff
 
-export SDC_HELPER_DIR
+export SDC_INCLUDE_DIR
 
 # ----------------------------------------------------------------------------
 # Stages of one level

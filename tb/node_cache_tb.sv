@@ -239,7 +239,7 @@ module node_cache_tb;
   end
 
   // --------------------------------------------------------------------------
-  // Request helpers
+  // Request tasks
   // --------------------------------------------------------------------------
 
   // a FETCH or POP is queued or outstanding
