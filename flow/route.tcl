@@ -47,7 +47,23 @@ foreach net [$block getNets] {
         }
     }
 }
-puts "route: $cut straps cut back to the core"
+
+# Where the straps met the die edge the grid also drew supply port shapes
+# on M5, which would now stand alone among the signal ports. The supply
+# ports of a partition are its M6 straps, so those shapes are removed.
+set dropped 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[[$box getTechLayer] getName] ni $pin_layers} continue
+            if {[$box yMax] <= $top && [$box yMin] >= $bottom} continue
+            odb::dbBox_destroy $box
+            incr dropped
+        }
+    }
+}
+puts "route: $cut straps cut back to the core, $dropped supply port shapes removed"
 
 # ----------------------------------------------------------------------------
 # Global route
