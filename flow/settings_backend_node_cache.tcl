@@ -53,4 +53,7 @@ set bump_list              signoff/node_cache_bumps.toml
 # ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
-set fill_cells             {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# The filler placer fills a gap with the threshold of the cells beside it,
+# and the top's rows hold all three.
+set fill_cells             {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                            FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
