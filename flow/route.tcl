@@ -17,7 +17,9 @@ source flow/settings_backend_$level.tcl
 set reports $out_dir/reports
 
 set_routing_layers -signal $route_layers -clock $clock_layers
-set_global_routing_layer_adjustment $route_layers $route_adjustment
+dict for {layers adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
 
 # ----------------------------------------------------------------------------
 # Strap ends at the pin edge
@@ -68,8 +70,21 @@ puts "route: $cut straps cut back to the core, $dropped supply port shapes remov
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
-# Any overflow stops the stage here.
-global_route -congestion_report_file $reports/congestion.rpt -verbose
+# The router accepts overflow where the tracks are free but the adjusted
+# capacity is full, so the stage counts the congested edges itself and
+# stops on any.
+file delete -force $reports/congestion.rpt
+global_route -congestion_iterations $route_rounds \
+    -congestion_report_file $reports/congestion.rpt -verbose
+set overflow 0
+if {[file exists $reports/congestion.rpt]} {
+    set congestion [open $reports/congestion.rpt]
+    set overflow [regexp -all {violation type} [read $congestion]]
+    close $congestion
+}
+if {$overflow} {
+    error "route: $overflow gcell edges overflow at global route"
+}
 
 estimate_parasitics -global_routing
 report_worst_slack -max
