@@ -826,3 +826,24 @@ Case   Subject                                          Decision
                                                         asserted, and the APB side stays in reset until its toggle
                                                         matches the settled acknowledge
 ====== ================================================ ===========================================================
+
+16 RTL Freeze
+=============
+
+The RTL is frozen at commit ``645ca2e``. Every bench run, coverage and the
+mutant check pass on it, and the partitions' layouts are built from it. Later
+RTL changes need a reason from a report, a review or a failing test. The
+outlines that follow from the specification's utilization and the synthesis
+of the frozen RTL are given in the table below, with their derivation in the
+Node Cache Floorplan, sections 1 and 2.
+
+============ ======================= ============ ==================
+Level        Die W x H (um)          Die (um2)    Utilization target
+============ ======================= ============ ==================
+cache_bank   176.472 x 112.860       19,916.6     54%
+ray_state    167.778 x 112.860       18,935.4     52%
+node_cache   739.692 x 462.240, L    256,436      not set
+============ ======================= ============ ==================
+
+The top's outline is the 1.6:1 rectangle without its north-east quarter. Its
+size follows from the partitions and the spine, not from a utilization.
