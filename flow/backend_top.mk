@@ -54,7 +54,7 @@ gds-node_cache:   $(BUILD)/node_cache/final.gds
 
 picture-final-node_cache: $(BUILD)/node_cache/6_final.odb
 	$(node_cache_ENV) PICTURE_DEF=$(BUILD)/node_cache/final.def PICTURE_PNG=doc/images/node_cache.png \
-	    PICTURE_RESOLUTION=0.6 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl \
+	    PICTURE_RESOLUTION=1.0 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl \
 	    > $(BUILD)/node_cache/logs/picture_final.log 2>&1
 
 signoff-node_cache: $(BUILD)/node_cache/final.gds

@@ -40,7 +40,8 @@ for path in partitions.split():
     part_top = part.top_cell()
     target = layout.cell(part_top.name)
     if target is None:
-        sys.exit(f"merge: {part_top.name} is not placed in {top}")
+        print(f"merge: {part_top.name} is not placed in {top}")
+        sys.exit(1)
 
     mapping = pya.CellMapping()
     for cell in part.each_cell():
@@ -70,7 +71,8 @@ for index in orphans:
     layout.cell(index).prune_cell()
 
 if missing:
-    sys.exit(f"merge: cells without layout: {' '.join(sorted(missing)[:20])}")
+    print(f"merge: {len(missing)} cells without layout: {' '.join(sorted(missing)[:20])}")
+    sys.exit(1)
 print(f"merge: {len(orphans)} unused cells dropped")
 layout.write(out)
 print(f"merge: wrote {out}")

@@ -40,7 +40,9 @@ set route_adjustments      {M2 0.25 M3 0.20 M4 0.10 M5 0.10 M6 0.10 M7 0.10}
 # misses by about 180 ps once the tree stands, which only a registered
 # grant in the RTL can mend. Anything worse still stops the route.
 set route_setup_reach      200
-set route_iterations       64
+# The router settles within 20 rounds on the top. What stays after them is
+# at the notch pins, which further rounds do not move.
+set route_iterations       20
 set route_threads          8
 
 # ----------------------------------------------------------------------------
