@@ -28,6 +28,7 @@ PNR_RUN   = $(PNR) -exit -no_init -no_splash -threads $(THREADS)
 # Commands that only this tool has, sourced by the stages
 PARASITICS_HOOK := tools/hooks/parasitics.tcl
 PLACE_HOOK      := tools/hooks/place_reports.tcl
+ROUTE_HOOK      := tools/hooks/route_repair.tcl
 
 # Log lines that stop the flow: a constraint that names nothing, an
 # unconstrained endpoint, a floating supply pin.
@@ -43,4 +44,4 @@ EQUIV_RUN = tools/equiv.sh
 # ----------------------------------------------------------------------------
 SIGNOFF_EARLY = $(SIGNOFF) run signoff/$(1).toml --early $(2)
 
-export THREADS SYNTH_DONT_USE PARASITICS_HOOK PLACE_HOOK
+export THREADS SYNTH_DONT_USE PARASITICS_HOOK PLACE_HOOK ROUTE_HOOK

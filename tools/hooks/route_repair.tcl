@@ -1,0 +1,11 @@
+# ============================================================================
+# route_repair.tcl : the layout tool's repair on extracted routes
+# ============================================================================
+
+# Each round extracts, repairs setup and hold, routes what changed and
+# undoes a round that loses.
+repair_routed_timing \
+    -setup_margin $setup_margin \
+    -hold_margin  $hold_margin \
+    -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
+    -route_args   [list -droute_time_limit $route_time_limit]
