@@ -20,6 +20,16 @@ set reports $out_dir/reports
 set_routing_layers -signal $route_layers -clock $clock_layers
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# Sign-off wants a buffer at each port that switches, and placement had
+# left 74 of the bank's ports on logic gates. Every port but the clock and
+# the mode inputs gets one, placed at its pin, ahead of the tree so that
+# repair takes in its delay.
+buffer_ports -buffer_cell $port_buffer
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # SRAM clock pins off the tree
 # ----------------------------------------------------------------------------
 # The tree builder would put the macros on a tree of their own, balanced

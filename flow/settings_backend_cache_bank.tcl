@@ -3,6 +3,11 @@
 # ============================================================================
 
 # ----------------------------------------------------------------------------
+# Ports
+# ----------------------------------------------------------------------------
+set port_buffer            BUFx2_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 set clock_layers           M4-M6
@@ -26,9 +31,8 @@ set hold_margin            10
 # Horizontal wires over the SRAMs have M6 alone, since the macros block
 # M1 to M4 and their own straps crowd M5. Between two supply straps M6 has
 # four tracks, of which the usual 25% reserve left three, and 56 edges over
-# the bank's data macros needed four. Vertical wires in ray_state's stack
-# channel overflowed M3 and M5 by one track on five edges. M5 and M6 hold
-# no cell pins, so they keep a smaller reserve or none.
+# the data macros needed four. M5 and M6 hold no cell pins, so they keep a
+# smaller reserve or none.
 set route_adjustments      {M2-M4 0.25 M5 0.15 M6 0.0}
 set route_rounds           100
 set route_setup_reach      30

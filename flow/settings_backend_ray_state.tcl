@@ -3,6 +3,11 @@
 # ============================================================================
 
 # ----------------------------------------------------------------------------
+# Ports
+# ----------------------------------------------------------------------------
+set port_buffer            BUFx2_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 set clock_layers           M4-M6
@@ -26,10 +31,12 @@ set hold_margin            10
 # Horizontal wires over the SRAMs have M6 alone, since the macros block
 # M1 to M4 and their own straps crowd M5. Between two supply straps M6 has
 # four tracks, of which the usual 25% reserve left three, and 56 edges over
-# the bank's data macros needed four. Vertical wires in ray_state's stack
-# channel overflowed M3 and M5 by one track on five edges. M5 and M6 hold
-# no cell pins, so they keep a smaller reserve or none.
-set route_adjustments      {M2-M4 0.25 M5 0.15 M6 0.0}
+# the bank's data macros needed four. M5 and M6 hold no cell pins, so they
+# keep a smaller reserve or none. Once the port buffers had taken the rows
+# along the north edge, one M3 edge in the halo beside the read-data pins
+# of the second stack macro needed a track more than its 25% reserve left,
+# so M3 keeps 20% here.
+set route_adjustments      {M2 0.25 M3 0.20 M4 0.25 M5 0.15 M6 0.0}
 set route_rounds           100
 set route_setup_reach      30
 set route_iterations       64
