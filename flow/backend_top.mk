@@ -43,6 +43,7 @@ $(BUILD)/node_cache/final.gds: $(BUILD)/node_cache/6_final.odb $(TOP_PARTITION_G
 	    -rd partitions="$(TOP_PARTITION_GDS)" -rd empty='fakeram.*' -rd out=$@ \
 	    -r flow/merge_node_cache.py > $(BUILD)/node_cache/logs/stream.log 2>&1 \
 	    || { tail -20 $(BUILD)/node_cache/logs/stream.log; false; }
+	@test -s $@ || { tail -20 $(BUILD)/node_cache/logs/stream.log; false; }
 
 # ----------------------------------------------------------------------------
 # Targets

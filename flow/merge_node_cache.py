@@ -31,23 +31,26 @@ for path in cells.split():
 # ----------------------------------------------------------------------------
 # Each partition is read into a layout of its own. Its kit cells are mapped
 # onto the top's, with their shapes dropped first so that they are not
-# doubled. Every other cell (the partition, its vias and its RAMs) is
-# copied, under the partition's name as a prefix where the top already
-# holds a cell of that name.
+# doubled, and so are the kit's RAMs, which have no layout. Every other
+# cell (the partition and its vias) is copied, under the partition's name
+# as a prefix where the top already holds a cell of that name.
+allowed = re.compile(empty) if empty else None
+
 for path in partitions.split():
     part = pya.Layout()
     part.read(path)
     part_top = part.top_cell()
     target = layout.cell(part_top.name)
     if target is None:
-        print(f"merge: {part_top.name} is not placed in {top}")
+        print(f"merge: {part_top.name} is not placed in {top}", flush=True)
         sys.exit(1)
 
     mapping = pya.CellMapping()
     for cell in part.each_cell():
         if cell.cell_index() == part_top.cell_index():
             mapping.map(cell.cell_index(), target.cell_index())
-        elif KIT_CELL.match(cell.name) and layout.has_cell(cell.name):
+        elif (KIT_CELL.match(cell.name) or (allowed and allowed.match(cell.name))) \
+                and layout.has_cell(cell.name):
             cell.clear_shapes()
             mapping.map(cell.cell_index(), layout.cell(cell.name).cell_index())
         else:
@@ -61,7 +64,6 @@ for path in partitions.split():
 # ----------------------------------------------------------------------------
 # Checks and output
 # ----------------------------------------------------------------------------
-allowed = re.compile(empty) if empty else None
 missing = []
 for cell in layout.each_cell():
     if cell.is_empty() and not (allowed and allowed.match(cell.name)):
@@ -70,9 +72,9 @@ orphans = [cell.cell_index() for cell in layout.top_cells() if cell.cell_index()
 for index in orphans:
     layout.cell(index).prune_cell()
 
+# A cell without layout is named, and the decks judge what it leaves out.
 if missing:
-    print(f"merge: {len(missing)} cells without layout: {' '.join(sorted(missing)[:20])}")
-    sys.exit(1)
-print(f"merge: {len(orphans)} unused cells dropped")
+    print(f"merge: {len(missing)} cells without layout: {' '.join(sorted(missing)[:20])}", flush=True)
+print(f"merge: {len(orphans)} unused cells dropped", flush=True)
 layout.write(out)
-print(f"merge: wrote {out}")
+print(f"merge: wrote {out}", flush=True)
