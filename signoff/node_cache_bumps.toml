@@ -253,9 +253,15 @@ sources.VDD = [
     ["M9", 671.080, 169.000],
     ["M9", 671.080, 175.000],
     ["M9", 671.080, 181.000],
+    ["M9", 727.080, 19.000],
+    ["M9", 727.080, 25.000],
+    ["M9", 727.080, 31.000],
     ["M9", 719.080, 19.000],
     ["M9", 719.080, 25.000],
     ["M9", 719.080, 31.000],
+    ["M9", 727.080, 119.000],
+    ["M9", 727.080, 125.000],
+    ["M9", 727.080, 131.000],
     ["M9", 719.080, 119.000],
     ["M9", 719.080, 125.000],
     ["M9", 719.080, 131.000],
@@ -489,4 +495,16 @@ sources.VSS = [
     ["M9", 675.080, 119.000],
     ["M9", 675.080, 125.000],
     ["M9", 675.080, 131.000],
+    ["M9", 731.080, 69.000],
+    ["M9", 731.080, 75.000],
+    ["M9", 731.080, 81.000],
+    ["M9", 723.080, 69.000],
+    ["M9", 723.080, 75.000],
+    ["M9", 723.080, 81.000],
+    ["M9", 731.080, 169.000],
+    ["M9", 731.080, 175.000],
+    ["M9", 731.080, 181.000],
+    ["M9", 723.080, 169.000],
+    ["M9", 723.080, 175.000],
+    ["M9", 723.080, 181.000],
 ]
