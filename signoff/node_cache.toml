@@ -4,6 +4,9 @@
 include = ["signoff/node_cache.limits.toml", "signoff/node_cache_bumps.toml"]
 design  = "design.json"
 
+# The merged GDS of the top holds all five partitions (410 MB).
+patience = 2
+
 # ----------------------------------------------------------------------------
 # Built views
 # ----------------------------------------------------------------------------
