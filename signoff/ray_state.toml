@@ -63,6 +63,14 @@ name  = "fakeram7_128x64"
 model = ["sim/fakeram7_128x64.sv"]
 
 # ----------------------------------------------------------------------------
+# Netlist structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["alloc_ack_hit*", "spill_ack_ray*"]
+reason = "an acknowledged hit is handled like any reserved way and only one spill is ever outstanding, so the partition reads neither the banks' hit flags nor the spilled ray numbers"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]
