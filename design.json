@@ -83,7 +83,8 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=registers",
-      "+test=short_resets"
+      "+test=short_resets",
+      "+test=replacement +watchdog=160000"
     ],
     "timescale": "1ns/1ps"
   },

@@ -70,7 +70,8 @@
       "+test=credits",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=registers"
+      "+test=registers",
+      "+test=replacement +watchdog=160000"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_bank0"

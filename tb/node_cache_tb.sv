@@ -1394,6 +1394,122 @@ module node_cache_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Run: replacement, reservations and spill lines in every way
+  // --------------------------------------------------------------------------
+
+  // Three lines of each set wait for their fills while three more lines
+  // pass one after another through the fourth way. Eight sets of one bank
+  // are worked at once, which keeps every MSHR in use.
+  task automatic reserve_group(int bank, int first_set, int tag_base);
+    for (int index = 0; index < 8; index++)
+      for (int tag = 0; tag < 3; tag++) begin
+        hold_line(thrash_line(bank, first_set + index, tag_base + tag));
+        send(4 * index + tag, OP_FETCH, {12'd0, thrash_line(bank, first_set + index, tag_base + tag)});
+      end
+    wait_cycles(80);
+
+    // A reserved way is never the victim, so each new line takes the
+    // one free way and is served while the held lines still wait.
+    for (int tag = 3; tag < 6; tag++) begin
+      for (int index = 0; index < 8; index++)
+        send(4 * index + 3, OP_FETCH, {12'd0, thrash_line(bank, first_set + index, tag_base + tag)});
+      for (int index = 0; index < 8; index++)
+        wait_ray(4 * index + 3, 400);
+      wait_cycles(10);
+    end
+
+    for (int index = 0; index < 8; index++)
+      for (int tag = 0; tag < 3; tag++)
+        release_line(thrash_line(bank, first_set + index, tag_base + tag));
+    wait_all();
+
+    // the held fills must have landed in their own ways
+    for (int index = 0; index < 8; index++) begin
+      for (int tag = 0; tag < 3; tag++)
+        send(4 * index + tag, OP_FETCH, {12'd0, thrash_line(bank, first_set + index, tag_base + tag)});
+      send(4 * index + 3, OP_FETCH, {12'd0, thrash_line(bank, first_set + index, tag_base + 5)});
+    end
+    wait_all();
+  endtask
+
+  // Every ray spills four sectors and pops them back, once at each base.
+  // Four bases give each set four spill lines in turn, so that spill
+  // sectors are written and refilled in every way. Before the evicting
+  // round the rays spill one to four sectors, so that lines leave with
+  // different sets of dirty sectors.
+  task automatic spill_round(logic [51:0] base, bit evict);
+    write_spill_base(base);
+    wait_config_idle();
+    for (int round = 0; round < 21; round++)
+      for (int ray = 0; ray < RAYS; ray++)
+        if (!evict || round < 9 + 4 * ((ray + ray / 4) % 4))
+          send(ray, OP_PUSH, make_entry(TREE_BASE));
+    wait_all();
+    wait_cycles(100);
+    if (evict)
+      thrash_all(500);
+    pop_all(0, RAYS - 1);
+    $display("replacement: spills at base %h done at edge %0d", base, cycle);
+  endtask
+
+  // Spills queue in one bank while its pipeline waits on a full response
+  // FIFO, so that all four holding entries carry spill data.
+  task automatic queued_spills();
+    int spill_rays [8] = '{0, 1, 2, 3, 16, 17, 18, 19};
+    int fetches;
+
+    foreach (spill_rays[index])
+      push_series(spill_rays[index], 8);
+    wait_all();
+
+    u_checker.credit_mode[0] = 1;
+    u_checker.credit_mode[1] = 1;
+    fetches = 0;
+    for (int node = 0; fetches < 2 * RSP_CREDITS; node++)
+      if (((node >> 1) & 3) != 0) begin
+        send(64 + fetches, OP_FETCH, {12'd0, tree_address(node)});
+        fetches++;
+      end
+    wait_cycles(100);
+    for (int index = 0; index < 4; index++)
+      send(100 + index, OP_FETCH, {12'd0, tree_address(8 * index)});
+    wait_cycles(40);
+
+    foreach (spill_rays[index])
+      push_series(spill_rays[index], 1);
+    wait_cycles(60);
+    u_checker.credit_mode[0] = 0;
+    u_checker.credit_mode[1] = 0;
+    wait_all();
+    pop_all(0, RAYS - 1);
+  endtask
+
+  task automatic test_replacement();
+    u_l2.latency_min = 4;
+    u_l2.latency_max = 8;
+    warm_tree();
+
+    // every way of every set allocated once
+    thrash_all(300);
+    $display("replacement: every way loaded at edge %0d", cycle);
+    for (int bank = 0; bank < 4; bank++)
+      for (int group = 0; group < 4; group++)
+        reserve_group(bank, 8 * group, 310 + 6 * (4 * bank + group));
+    $display("replacement: reservations done at edge %0d", cycle);
+
+    spill_round(52'h8_0001_0000, 0);
+    spill_round(52'h8_0002_0000, 0);
+    spill_round(52'h8_0003_0000, 0);
+    spill_round(52'h8_0004_0000, 0);
+    spill_round(52'h8_0000_0000_0000, 1);
+    write_spill_base(SPILL_BASE_RESET);
+    wait_config_idle();
+
+    queued_spills();
+    drain();
+  endtask
+
+  // --------------------------------------------------------------------------
   // Run: credits and back-pressure
   // --------------------------------------------------------------------------
 
@@ -1752,6 +1868,7 @@ module node_cache_tb;
       "apb_reset":  test_apb_reset();
       "registers":  test_registers();
       "short_resets": test_short_resets();
+      "replacement":  test_replacement();
       default:      report_error($sformatf("unknown test %s", test_name));
     endcase
     finish();
