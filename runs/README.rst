@@ -39,6 +39,7 @@ r10   node_cache   ebead3c   placement          -5.2       -5.2       not run  4
 r11   cache_bank   6725bac   placement          +75.4      0          not run  0%, routes       not run   10,448 (54.1%)
 r11   ray_state    6725bac   placement          +45.5      0          not run  3%, routes       not run   9,662 (52.7%)
 r11   node_cache   6725bac   placement          +29.7      0          not run  3%, routes       not run   105,283 (31.0%)
+r12   node_cache   46b3f1a   routed, GDS        -154.5     -2,478.9   +4.4     0 over capacity  416       106,264 (31%)
 ===== ============ ========= ================== ========== ========== ======== ================ ========= =====================
 
 Runs r01 and r02 ran the flow of commit 21a01d0 in the shared working tree,
@@ -49,4 +50,7 @@ from a clean export of commit 7b559b8, r08 from one of commit 79a94f8 and
 r09 from one of commit 8dcb83d with the ``ray_state`` outline of 336ca96,
 r10 from one of commit ebead3c, and r11 from one of commit d07971e with the
 partition positions of 6725bac, each with the outlines of
-``doc/floorplan.rst``, section 1, as they stood.
+``doc/floorplan.rst``, section 1, as they stood. Run r12 took the top from
+placement to its merged GDS in the shared working tree on the partitions'
+views of their final databases, and its figures are at extraction: setup
+at SS, hold at FF, and the router's markers after detailed routing.
