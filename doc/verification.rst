@@ -30,7 +30,7 @@ serve a waiting request or a spilled sector. The bench stops with
 2 Runs
 ======
 
-The bench has nine runs, selected by ``+test=NAME``. Each run and the rules
+The bench has ten runs, selected by ``+test=NAME``. Each run and the rules
 that it covers are listed in the table below. Findings R1 to R13 are those of
 the design review table, and the cases of the second review are cited by the
 same table's numbers.
@@ -69,6 +69,12 @@ Run                    Checks                                                   
 ``short_resets``       a read at once after APB reset pulses across one to three        Interface 9.1, 9.2
                        edges, and a core reset across four edges while responses wait
                        for credits in every bank
+``replacement``        in every set of every bank, three held lines and three new       Spec 6, 7, 8.3
+                       lines served one after another through the fourth way, then
+                       the held lines refetched; spill lines at four bases that take
+                       the four ways of each set in turn; a fifth base with address
+                       bit 51 set, evicted with one to four dirty sectors; spills
+                       queued four deep behind a full response FIFO
 =====================  ===============================================================  =========================================
 
 The protocol models' counterexamples and planted faults map to directed cases
@@ -179,7 +185,55 @@ One mutant survives.
 The earlier survivor in the APB reset sequencing (``settled`` held at 1) is
 caught by ``short_resets`` now that the run passes.
 
-3.3 Four-State Reset
+3.3 Partition Mutants
+---------------------
+
+Each partition's sign-off run draws its mutants inside that partition's
+modules, with the partition tested where it stands in the top. Before the
+``replacement`` run, ``cache_bank`` caught 21 of 30 (bar 26) and 15 of 20 in
+control logic (bar 14), and ``ray_state`` caught 25 of 30 and 16 of 20. Most
+of the bank's survivors were tied to one set and one way, because the
+state flip-flops are built per set, and the earlier runs never placed a
+spill line, or a held line, in that way. They are listed in the table below.
+
+=============================================  ===========================================
+Mutant                                         Caught by ``replacement``
+=============================================  ===========================================
+release of set 13 way 1 lost                   the fourth new line is refused while three
+                                               lines wait
+set 11 way 1 released by a way 0 release       as above
+held valid update clears a spilled sector      spill lines in every way, refill misses
+(sets 1, 24 and 28)                            and reads stale data from L2
+writeback address bit 51 held at 0 (one        writeback at the base with bit 51 set
+buffer entry, sector 3)
+=============================================  ===========================================
+
+The figures measured with the ``replacement`` run, at the default seed, are
+given in the table below against the bars of 26 of 30 and 14 of 20.
+
+=============  ==================  ==================  ===========
+Level          All, before         All, after          Control
+=============  ==================  ==================  ===========
+cache_bank     21 of 30            27 of 30            16 of 20
+ray_state      25 of 30            25 of 30            16 of 20
+node_cache     29 of 30            29 of 30            20 of 20
+=============  ==================  ==================  ===========
+
+The ``replacement`` run takes 8 s alone and 18 s with three sign-off runs
+on the machine, and all ten runs together stay under the 40 s allowed.
+
+Three bank mutants survive. A release that frees way 1 of set 7 in every
+set shows only when a held line of set 7 sits in way 1 while a walk in
+another set ends on way 1, and a later line then takes that way. A
+present flag set for the neighbouring set shows only for a line with tag
+0 right after a core reset. Bit 0 of the fourth holding entry's spill data
+was not reached, because the spills queued behind the full response FIFO
+did not fill all four entries. ``ray_state`` still misses its bar by one.
+Its survivors are in the MSHR file (refill mask, list head, the empty-list
+flags of a load and of a refusal) and in the stack unit's busy flag, and
+they need cases beyond those of this run.
+
+3.4 Four-State Reset
 --------------------
 
 ``tests/x_reset/run.sh`` runs its own bench in the simulator in four states
