@@ -219,8 +219,9 @@ ray_state      25 of 30            25 of 30            16 of 20
 node_cache     29 of 30            29 of 30            20 of 20
 =============  ==================  ==================  ===========
 
-The ``replacement`` run takes 8 s alone and 18 s with three sign-off runs
-on the machine, and all ten runs together stay under the 40 s allowed.
+The ``replacement`` run takes 8 s on an idle machine, which brings the ten
+runs to about 21 s. With three sign-off runs beside it the same run took
+18 s and the ten runs 45 s, and the sign-off bench check still passed.
 
 Three bank mutants survive. A release that frees way 1 of set 7 in every
 set shows only when a held line of set 7 sits in way 1 while a walk in
