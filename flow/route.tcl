@@ -72,19 +72,22 @@ puts "route: $cut straps cut back to the core, $dropped supply port shapes remov
 # ----------------------------------------------------------------------------
 # The router accepts overflow where the tracks are free but the adjusted
 # capacity is full, so the stage counts the congested edges itself and
-# stops on any.
-file delete -force $reports/congestion.rpt
-global_route -congestion_iterations $route_rounds \
-    -congestion_report_file $reports/congestion.rpt -verbose
-set overflow 0
-if {[file exists $reports/congestion.rpt]} {
-    set congestion [open $reports/congestion.rpt]
-    set overflow [regexp -all {violation type} [read $congestion]]
-    close $congestion
+# stops on any, before and after repair.
+proc route_globally {report} {
+    file delete -force $report
+    global_route -congestion_iterations $::route_rounds -congestion_report_file $report -verbose
+    set overflow 0
+    if {[file exists $report]} {
+        set congestion [open $report]
+        set overflow [regexp -all {violation type} [read $congestion]]
+        close $congestion
+    }
+    if {$overflow} {
+        error "route: $overflow gcell edges overflow at global route"
+    }
 }
-if {$overflow} {
-    error "route: $overflow gcell edges overflow at global route"
-}
+
+route_globally $reports/congestion.rpt
 
 estimate_parasitics -global_routing
 report_worst_slack -max
@@ -93,12 +96,19 @@ report_worst_slack -min
 # ----------------------------------------------------------------------------
 # Repair on global routes
 # ----------------------------------------------------------------------------
-global_route -start_incremental
+# Setup is repaired only where it fails, and hold only at ends under the
+# margin. On ray_state, which met setup at global route, the repair still
+# resized 4,573 cells for margin, and those cells and 560 hold buffers
+# pushed one more wire through the mouth of the stack channel.
+# The whole design is routed again after repair, since an incremental
+# route of the changed nets left that edge over too.
 repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+if {[sta::worst_slack_cmd max] < 0} {
+    repair_timing -setup -setup_margin $setup_margin
+}
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+route_globally $reports/congestion_repaired.rpt
 
 estimate_parasitics -global_routing
 report_worst_slack -max

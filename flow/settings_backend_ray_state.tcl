@@ -16,7 +16,7 @@ set clock_root_buffer      BUFx12_ASAP7_75t_L
 set clock_cluster_size     24
 set clock_cluster_diameter 40
 set clock_max_skew         40
-set macro_clock_gate       ICGx4_ASAP7_75t_R
+set clock_gate             ICGx4_ASAP7_75t_SL
 set macro_clock_lead       15
 
 # ----------------------------------------------------------------------------
@@ -24,6 +24,10 @@ set macro_clock_lead       15
 # ----------------------------------------------------------------------------
 set setup_margin           0
 set hold_margin            10
+
+# The routed repair keeps a margin, since sign-off read setup 3 ps worse
+# than the flow's own extraction.
+set routed_setup_margin    5
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -33,10 +37,12 @@ set hold_margin            10
 # four tracks, of which the usual 25% reserve left three, and 56 edges over
 # the bank's data macros needed four. M5 and M6 hold no cell pins, so they
 # keep a smaller reserve or none. Once the port buffers had taken the rows
-# along the north edge, one M3 edge in the halo beside the read-data pins
-# of the second stack macro needed a track more than its 25% reserve left,
-# so M3 keeps 20% here.
-set route_adjustments      {M2 0.25 M3 0.20 M4 0.25 M5 0.15 M6 0.0}
+# along the north edge, one M3 edge at the north-west corner of the second
+# stack macro overflowed by a track at a 25% and again at a 20% reserve.
+# That corner carries every wire from the macro's read-data pins to the
+# north ports, beside the macro's halo where no cell sits, so M3 keeps 15%
+# here.
+set route_adjustments      {M2 0.25 M3 0.15 M4 0.25 M5 0.15 M6 0.0}
 set route_rounds           100
 set route_setup_reach      30
 set route_iterations       64
