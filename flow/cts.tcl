@@ -30,15 +30,29 @@ buffer_ports -buffer_cell $port_buffer
 detailed_placement
 
 # ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+# Placement sized the gates for the registers that they drive directly,
+# up to ICGx8DC, whose enable setup at the slow corner is about 40 ps
+# longer than a plain gate's. Behind the tree a gate drives a few buffers,
+# and the enables from rsp_take missed by 36 ps on ICGx8DC_L and met on
+# ICGx4_SL, so every gate is set to one size before the tree is balanced.
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        $inst swapMaster [[ord::get_db] findMaster $clock_gate]
+    }
+}
+
+# ----------------------------------------------------------------------------
 # SRAM clock pins off the tree
 # ----------------------------------------------------------------------------
 # The tree builder would put the macros on a tree of their own, balanced
 # apart from the registers. Each macro's clock pin is taken off its net
 # here and joined again once the register tree stands, so the macro is
 # clocked from the clock gate that the register tree feeds. Placement
-# leaves that gate near its enable logic, up to 80 um from the pin, where
-# its x1 output cannot drive the wire, so the gate is moved beside the pin
-# first and the tree reaches it there.
+# leaves that gate near its enable logic, up to 80 um from the pin, and its
+# output then drove that wire and the macro's 25 fF pin with a 430 ps slew,
+# so the gate is moved beside the pin first and the tree reaches it there.
 set macro_clocks {}
 set macro_gates {}
 set macro_pins {}
@@ -63,7 +77,6 @@ foreach inst [$block getInsts] {
             }
             $driver setLocation $x [$pin_box yMin]
             $driver setPlacementStatus PLACED
-            $driver swapMaster [[ord::get_db] findMaster $macro_clock_gate]
             lappend macro_gates $driver $pin
             puts "cts: [$driver getName] moved beside [$inst getName]"
         }
@@ -154,6 +167,14 @@ foreach {clock_pin net} $moves {
     $clock_pin disconnect
     $clock_pin connect $net
     puts "cts: [[$clock_pin getInst] getName] fed from [$net getName]"
+}
+
+# Repair would size the gates up again for their loads and bring back the
+# long enable setup, so they keep the size set above.
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        set_dont_touch [get_cells [$inst getName]]
+    }
 }
 
 estimate_parasitics -placement

@@ -16,7 +16,7 @@ set clock_root_buffer      BUFx12_ASAP7_75t_L
 set clock_cluster_size     24
 set clock_cluster_diameter 40
 set clock_max_skew         40
-set macro_clock_gate       ICGx4_ASAP7_75t_R
+set clock_gate             ICGx4_ASAP7_75t_SL
 set macro_clock_lead       15
 
 # ----------------------------------------------------------------------------
@@ -24,6 +24,10 @@ set macro_clock_lead       15
 # ----------------------------------------------------------------------------
 set setup_margin           0
 set hold_margin            10
+
+# The routed repair keeps a margin, since sign-off read setup 3 ps worse
+# than the flow's own extraction.
+set routed_setup_margin    5
 
 # ----------------------------------------------------------------------------
 # Routing
