@@ -108,7 +108,9 @@ foreach iterm $partition_pins {
         if {$index == 0} {
             dict set trunk_heads $name [$buffer findITerm A]
         }
-        set net [odb::dbNet_create $block clk_trunk_${name}_$index]
+        # A net named like its buffer has its parasitic nodes read as the
+        # buffer's pins, and those nets lose their parasitics.
+        set net [odb::dbNet_create $block clk_trunk_${name}_${index}_out]
         $net setSigType CLOCK
         [$buffer findITerm Y] connect $net
     }
