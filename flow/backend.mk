@@ -22,7 +22,7 @@ $(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/3_place.odb $$($(1)_BACKEND_STAGE) flow/c
 $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/4_cts.odb $$($(1)_BACKEND_STAGE) flow/route.tcl
 	$$(call backend_stage,$(1),route)
 
-$(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/5_route.odb $$($(1)_BACKEND_STAGE) flow/finish.tcl
+$(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/5_route.odb $$($(1)_BACKEND_STAGE) flow/finish.tcl $(ROUTE_HOOK)
 	$$(call backend_stage,$(1),finish)
 
 # The stream's technology names its LEFs by absolute path, since KLayout
