@@ -420,4 +420,7 @@ defined here, and gives the activity for the power analysis.
   non-empty POP) in the following 6,000 cycles, divided by 6,000. It must be
   at least 1.7.
 * At least 92% of the requests accepted in that window must be FETCH. The
-  expected share is about 93%, with about one miss in ten requests.
+  expected share is about 93%. The working set (32 KB of tree and 128 KB of
+  primitives) is larger than the 64 KB cache, so about 12% of requests miss
+  even in an ideal cache of this size. The RTL at commit ``645ca2e`` reads
+  13.8% of requests from L2 in the window.
