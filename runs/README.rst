@@ -40,6 +40,10 @@ r11   cache_bank   6725bac   placement          +75.4      0          not run  0
 r11   ray_state    6725bac   placement          +45.5      0          not run  3%, routes       not run   9,662 (52.7%)
 r11   node_cache   6725bac   placement          +29.7      0          not run  3%, routes       not run   105,283 (31.0%)
 r12   node_cache   46b3f1a   routed, GDS        -154.5     -2,478.9   +4.4     0 over capacity  416       106,264 (31%)
+r13   cache_bank   6e60156   routed, GDS,       +25.6      0          +10.0    0                0         56.3% of the core
+                             whole sign-off
+r13   ray_state    e5b31bf   routed, GDS,       met        0          met      0                0         not read
+                             whole sign-off
 ===== ============ ========= ================== ========== ========== ======== ================ ========= =====================
 
 Runs r01 and r02 ran the flow of commit 21a01d0 in the shared working tree,
@@ -54,3 +58,9 @@ partition positions of 6725bac, each with the outlines of
 placement to its merged GDS in the shared working tree on the partitions'
 views of their final databases, and its figures are at extraction: setup
 at SS, hold at FF, and the router's markers after detailed routing.
+
+The rows of r13 come from the whole sign-off runs of the routed partitions
+(``runs/r13_partition_routing.rst``): setup is the sign-off's worst slack over
+every mode and corner, hold its worst hold slack, and DRC the router's
+markers in its routing check. Only the verdicts of the ``ray_state`` run were
+read before a later run replaced its report, so its slacks are given as met.
