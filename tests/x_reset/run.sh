@@ -5,13 +5,12 @@
 # Extra arguments go to the simulator, for example +reset_edges=0.
 
 set -u
-: "${FLOW_HOME:=/opt/orfs/flow}"
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${X_RESET_OUT:-/var/cache/nc/x_reset}
 mkdir -p "$out"
 cd "$root" || exit 1
 
-poppy sim -f tests/x_reset/files.f -v "$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" -nospecify --top x_reset_tb --seed 1 --threads 4 "$@" > "$out/x_reset.log" 2>&1
+tools/four_state_sim.sh tests/x_reset/files.f x_reset_tb "$out/x_reset.log" "$@"
 status=$?
 tail -n 20 "$out/x_reset.log"
 
