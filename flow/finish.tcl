@@ -64,9 +64,22 @@ set reports $out_dir/reports
 # ----------------------------------------------------------------------------
 # Timing ECO
 # ----------------------------------------------------------------------------
-# The last misses are mended on extracted routes by the layout tool's own
-# repair, which reroutes what it changes. A check route after it restores
-# the patches that extraction drops from the wires it did not touch.
+# Slew and load are repaired first on extracted routes, then the last
+# timing misses by the layout tool's own repair, which reroutes what it
+# changes. A check route after it routes the new nets and restores the
+# patches that extraction drops from the wires it did not touch. The mode
+# inputs are held constant by the constraints, so the timer gives their
+# trees no slew, and an x1 inverter in ray_state's scan_en tree drove ten
+# loads at 333 ps against the 320 ps limit. Their case analysis is lifted
+# for this repair and the constraints are read again after it.
+extract_parasitics -for_timing
+global_route -start_incremental
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin $slew_margin -case_ports
+read_sdc $::env(SDC)
+detailed_placement
+global_route -end_incremental
+
 if {[info exists ::env(ROUTE_HOOK)]} {
     source $::env(ROUTE_HOOK)
 }

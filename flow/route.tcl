@@ -102,7 +102,7 @@ report_worst_slack -min
 # pushed one more wire through the mouth of the stack channel.
 # The whole design is routed again after repair, since an incremental
 # route of the changed nets left that edge over too.
-repair_design
+repair_design -slew_margin $slew_margin
 if {[sta::worst_slack_cmd max] < 0} {
     repair_timing -setup -setup_margin $setup_margin
 }

@@ -25,6 +25,10 @@ set macro_clock_lead       15
 set setup_margin           0
 set hold_margin            10
 
+# Sign-off found ray_state's slews up to 4% over the 320 ps limit at the
+# slow corner where the flow's own timing saw none.
+set slew_margin            10
+
 # The routed repair keeps a margin, since sign-off read setup 3 ps worse
 # than the flow's own extraction.
 set routed_setup_margin    5
