@@ -67,7 +67,7 @@ that brings the macro nearer the registers' mean arrival. Nets further up
 span half the partition, and in a trial where all eight bank gates went
 two stages up, the extra wire made every register under that net up to
 28 ps later. Hold repair after the tree inserted 2,080 buffers in the bank
-and 2,504 in ``ray_state``, against 4,598 in the bank with the gates at
+and 2,486 in ``ray_state``, against 4,598 in the bank with the gates at
 their leaves. Most of them sit on scan inputs and on short
 register-to-register paths.
 
@@ -83,14 +83,14 @@ taken from the mean arrival of all registers.
 ========================================= =============== ===============
 Item                                      cache_bank      ray_state
 ========================================= =============== ===============
-insertion, slow corner (ps)               185.4 to 202.9  210.1 to 227.6
+insertion, slow corner (ps)               185.4 to 202.9  210.1 to 227.1
 mean, slow corner (ps)                    191.3           220.2
-spread, slow corner (ps)                  17.5            17.5
-insertion, fast corner (ps)               106.4 to 122.9  116.1 to 132.0
-port registers from the mean, slow (ps)   -5.9 to +11.6   -9.9 to +6.6
-port registers from the mean, fast (ps)   -5.1 to +11.0   -10.1 to +5.8
-macros from the mean, slow (ps)           +22.8 to +31.6  +13.3 to +21.3
-macros from the mean, fast (ps)           +15.4 to +25.5  +8.1 to +14.9
+spread, slow corner (ps)                  17.5            17.0
+insertion, fast corner (ps)               106.4 to 122.9  116.1 to 132.4
+port registers from the mean, slow (ps)   -5.9 to +11.6   -9.9 to +6.7
+port registers from the mean, fast (ps)   -5.2 to +11.0   -10.2 to +6.1
+macros from the mean, slow (ps)           +22.8 to +31.6  +13.3 to +21.4
+macros from the mean, fast (ps)           +15.4 to +25.5  +8.1 to +15.1
 ========================================= =============== ===============
 
 Both partitions lie inside the specification's 170 to 250 ps, so with a
