@@ -44,6 +44,10 @@ r13   cache_bank   6e60156   routed, GDS,       +25.6      0          +10.0    0
                              whole sign-off
 r13   ray_state    e5b31bf   routed, GDS,       met        0          met      0                0         not read
                              whole sign-off
+r14   cache_bank   e7ad7ed   routed, GDS,       +1.7       0          +9.7     0                0         10,899 (56%)
+                             whole sign-off
+r14   ray_state    e7ad7ed   routed, GDS,       +39.6      0          +10.0    0                0         10,152 (55%)
+                             whole sign-off
 ===== ============ ========= ================== ========== ========== ======== ================ ========= =====================
 
 Runs r01 and r02 ran the flow of commit 21a01d0 in the shared working tree,
@@ -64,3 +68,7 @@ The rows of r13 come from the whole sign-off runs of the routed partitions
 every mode and corner, hold its worst hold slack, and DRC the router's
 markers in its routing check. Only the verdicts of the ``ray_state`` run were
 read before a later run replaced its report, so its slacks are given as met.
+The rows of r14 come the same way from the whole sign-off runs of the
+final partition flow (``runs/r14_port_buffers_and_gate_enables.rst``),
+whose area is the design area of the routed partition with the core
+utilization in brackets.

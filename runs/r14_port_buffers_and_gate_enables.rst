@@ -79,3 +79,61 @@ x4 gates, repair aims                -6.9        -6.4        -4.4
 x4 gates                             -3.1        -5.8        -0.9
 x4 gates kept through repair         -4.2        -5.5        +2.0
 ==================================== =========== =========== ===========
+
+Both partitions were then built again from the saved placements with the
+final flow of commit e7ad7ed, which also repairs slew with a 10% margin and
+repairs the scan enable trees on extracted routes (an x1 inverter in
+``ray_state``'s ``scan_en`` tree had driven ten pins to 333 ps against the
+320 ps limit, unseen by the flow's timer, since the constraints hold
+``scan_en`` constant). The bank's whole sign-off of that build passes
+every check, and its only failures were pending rows under which nothing
+failed any more::
+
+    PASS  slack        36 of 36 items passed
+    FAIL  electrical   13 of 14 items passed
+            fail pending/port_buffers: nothing fails under the pending row
+            cache_bank:electrical:port_buffers: remove the row
+    FAIL  mutants      2 of 3 items passed
+            fail pending/*: nothing fails under the pending row cache_bank:mutants: remove the row
+    figures: ... setup_slack_ns=0.001724 hold_slack_ns=0.009678 ...
+
+The bank's figures before and after are given in the table below.
+
+=============================== ================= =================
+Item                            first sign-off    final flow
+=============================== ================= =================
+setup slack, all modes (ps)     +25.6             +1.7
+hold slack, all modes (ps)      +10.0             +9.7
+ports on logic unbuffered       74                0
+design area (um2)               10,860 (56%)      10,899 (56%)
+router markers                  0                 0
+=============================== ================= =================
+
+The whole sign-off of ``ray_state`` from the same flow ends open on its
+mutants alone, which belong to the testbench (25 of 30 caught against a
+bar of 26)::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    OPEN  mutants      1 of 2 items passed
+    figures: ... setup_slack_ns=0.039596 hold_slack_ns=0.010015 ...
+    SIGNOFF OPEN ray_state (not signed off): 26 passed; open: mutants
+
+Its figures before and after are given in the table below. The run before
+the slew repair was stopped before its constraint audit finished.
+
+=============================== ================= =================
+Item                            before the slew   final flow
+                                repair
+=============================== ================= =================
+setup slack, all modes (ps)     met               +39.6
+hold slack, all modes (ps)      met               +10.0
+pins over the slew limit        10 (333 ps)       0
+design area (um2)               10,274 (56%)      10,152 (55%)
+router markers                  0                 0
+=============================== ================= =================
+
+Neither partition holds its utilization target after the back end: the
+bank was placed at 54.1% and ends at 56%, and ``ray_state`` at 52.7% and
+55%, with about 2,000 to 2,500 hold buffers and 1,500 to 1,600 port
+buffers added after placement. The outlines carry no allowance for them.

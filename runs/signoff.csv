@@ -14,3 +14,18 @@ cache_bank,setup_slack_ns,0.001724
 cache_bank,synth_cells,25617
 cache_bank,timed_endpoints,32140
 cache_bank,wire_length_um,275524
+ray_state,bench_fetch_rate,1.756
+ray_state,bench_hit_latency,8
+ray_state,bench_reissue_latency,4
+ray_state,cell_area_um2,6913.62
+ray_state,core_area_um2,18333.9
+ray_state,die_area_um2,18935.4
+ray_state,excepted_endpoints,0
+ray_state,exceptions,4
+ray_state,hold_slack_ns,0.010015
+ray_state,period_ns,1.067
+ray_state,power_mw,29.9434
+ray_state,setup_slack_ns,0.039596
+ray_state,synth_cells,38027
+ray_state,timed_endpoints,38483
+ray_state,wire_length_um,340191
