@@ -97,7 +97,9 @@ failed any more::
             fail pending/*: nothing fails under the pending row cache_bank:mutants: remove the row
     figures: ... setup_slack_ns=0.001724 hold_slack_ns=0.009678 ...
 
-The bank's figures before and after are given in the table below.
+With those rows removed, the same build of the bank gives
+``SIGNOFF PASS cache_bank: 27 passed``. The bank's figures before and
+after are given in the table below.
 
 =============================== ================= =================
 Item                            first sign-off    final flow
