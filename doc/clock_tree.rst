@@ -96,3 +96,18 @@ macros from the mean, fast (ps)           +15.4 to +25.5  +8.1 to +15.1
 Both partitions lie inside the specification's 170 to 250 ps, so with a
 trunk of 280 to 300 ps every flip-flop stays under the 595 ps limit. The
 port registers lie inside the 30 ps allowed around the mean arrival.
+
+The sign-off's figures of the routed and extracted partitions, from their
+whole runs of the final flow, are given in the table below. Clock
+arrival is the registers' mean at each corner.
+
+========================================= =============== ===============
+Item                                      cache_bank      ray_state
+========================================= =============== ===============
+mean clock arrival, SS (ps)               188.6           223.3
+mean clock arrival, TT (ps)               138.2           161.9
+mean clock arrival, FF (ps)               110.6           128.4
+skew (ps)                                 20.2            17.8
+port register skew (ps)                   13.8            11.4
+clock slew at the registers, TT (ps)      26.0            24.4
+========================================= =============== ===============
