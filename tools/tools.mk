@@ -29,6 +29,8 @@ PNR_RUN   = $(PNR) -exit -no_init -no_splash -threads $(THREADS)
 PARASITICS_HOOK := tools/hooks/parasitics.tcl
 PLACE_HOOK      := tools/hooks/place_reports.tcl
 ROUTE_HOOK      := tools/hooks/route_repair.tcl
+OPTIONS_HOOK    := tools/hooks/options.tcl
+AIM_HOOK        := tools/hooks/timing_aim.tcl
 
 # Log lines that stop the flow: a constraint that names nothing, an
 # unconstrained endpoint, a floating supply pin.
@@ -44,4 +46,4 @@ EQUIV_RUN = tools/equiv.sh
 # ----------------------------------------------------------------------------
 SIGNOFF_EARLY = $(SIGNOFF) run signoff/$(1).toml --early $(2)
 
-export THREADS SYNTH_DONT_USE PARASITICS_HOOK PLACE_HOOK ROUTE_HOOK
+export THREADS SYNTH_DONT_USE PARASITICS_HOOK PLACE_HOOK ROUTE_HOOK OPTIONS_HOOK AIM_HOOK
