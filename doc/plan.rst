@@ -847,3 +847,32 @@ node_cache   739.692 x 462.240, L    256,436      not set
 
 The top's outline is the 1.6:1 rectangle without its north-east quarter. Its
 size follows from the partitions and the spine, not from a utilization.
+
+16.1 Changes after Freeze
+-------------------------
+
+Each RTL change after the freeze is listed in the table below with the
+report that called for it. A change that keeps every register and port of
+a module is proven equal to the frozen module, and a registered copy of a
+frozen signal is proven equal to that signal in every cycle after reset
+(``scripts/prove_rtl_changes.sh``, run in CI). The bench is run on the
+changed RTL in full.
+
+================================= ================================================ ===========================================
+Module                            Change                                           Reason
+================================= ================================================ ===========================================
+``nc_rsp_arbiter``                The rivals ahead of each requester are decoded   The top's first routed layout missed setup
+                                  from the pointer before the requests arrive,     by 154.5 ps on the response arbiter's loop
+                                  and a grant needs at most two of them. The       from one bank's ``rsp_valid`` to another
+                                  grants are those of the frozen serial scan.      bank's ``rsp_take``; 330 ps of it lay in
+                                                                                   the serial scan of the arbiter (Node Cache
+                                                                                   Runs, r12).
+``nc_dispatch``, ``nc_port_in``   The order of the two port heads and each         The same layout missed by 139.2 ps from the
+                                  head's destination (one-hot, four banks and      west port registers (``skid_count``) to
+                                  the stack queue) are registers, loaded from the  banks 2 and 3, and 200 ps of the path lay
+                                  heads of the next cycle, which each port stage   in the stamp comparison ahead of the bank
+                                  now also gives. They hold the frozen             selection (Node Cache Runs, r12). The
+                                  comparison's and decode's values in every        order register alone left the path 74 ps
+                                  cycle.                                           short after the tree (run r15).
+``node_cache``                    Wiring of the next heads to the dispatcher       as above
+================================= ================================================ ===========================================

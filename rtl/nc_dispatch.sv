@@ -18,18 +18,24 @@ module nc_dispatch
   input  logic [6:0]        head0_ray,
   input  logic [1:0]        head0_op,
   input  logic [63:0]       head0_data,
+  input  logic [4:0]        head0_dest,
   output logic              head0_take,
   input  logic              next0_valid,
   input  logic [2:0]        next0_stamp,
+  input  logic              head0_valid_next,
+  input  logic [2:0]        head0_stamp_next,
 
   input  logic              head1_valid,
   input  logic [2:0]        head1_stamp,
   input  logic [6:0]        head1_ray,
   input  logic [1:0]        head1_op,
   input  logic [63:0]       head1_data,
+  input  logic [4:0]        head1_dest,
   output logic              head1_take,
   input  logic              next1_valid,
   input  logic [2:0]        next1_stamp,
+  input  logic              head1_valid_next,
+  input  logic [2:0]        head1_stamp_next,
 
   // Bank new-request queues
   output logic [1:0]        pq_valid [4],
@@ -61,11 +67,27 @@ module nc_dispatch
   end
 
   // Older and younger head
-  logic [2:0]  stamp_diff;
+  // The order of the heads is registered from the heads of the next cycle,
+  // which keeps the stamp comparison off the paths into the banks.
+  function automatic logic first_older(input logic       valid0,
+                                       input logic [2:0] stamp0,
+                                       input logic       valid1,
+                                       input logic [2:0] stamp1);
+    logic [2:0] stamp_diff;
+
+    stamp_diff = stamp1 - stamp0;
+    return ~valid1 | (valid0 & (stamp_diff < 3'd4));
+  endfunction
+
   logic        port0_older;
 
-  assign stamp_diff  = head1_stamp - head0_stamp;
-  assign port0_older = ~head1_valid | (head0_valid & (stamp_diff < 3'd4));
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      port0_older <= 1'b1;
+    else
+      port0_older <= first_older(head0_valid_next, head0_stamp_next,
+                                 head1_valid_next, head1_stamp_next);
+  end
 
   logic        old_valid;
   logic [6:0]  old_ray;
@@ -87,16 +109,12 @@ module nc_dispatch
   assign young_op    = port0_older ? head1_op   : head0_op;
   assign young_data  = port0_older ? head1_data : head0_data;
 
-  // Destinations
-  logic       old_stack;
-  logic       young_stack;
-  logic [1:0] old_bank;
-  logic [1:0] young_bank;
+  // Destinations, one-hot: bank 0 to 3, then the stack queue
+  logic [4:0] old_dest;
+  logic [4:0] young_dest;
 
-  assign old_stack   = old_op != OP_FETCH;
-  assign young_stack = young_op != OP_FETCH;
-  assign old_bank    = old_data[8:7];
-  assign young_bank  = young_data[8:7];
+  assign old_dest   = port0_older ? head0_dest : head1_dest;
+  assign young_dest = port0_older ? head1_dest : head0_dest;
 
   // Credit counters
   logic [2:0] pq_count [4];
@@ -130,15 +148,18 @@ module nc_dispatch
                       & ~((behind_diff == 3'd0) & ~port0_older);
 
   // Grants in acceptance order
-  logic old_go;
-  logic young_go;
-  logic same_dest;
+  logic [4:0] room_one;
+  logic [4:0] room_two;
+  logic       old_go;
+  logic       young_go;
+  logic       same_dest;
 
-  assign same_dest = (old_stack == young_stack) & (old_stack | (old_bank == young_bank));
-  assign old_go    = old_valid & (old_stack ? stq_one : pq_one[old_bank]);
+  assign room_one  = {stq_one, pq_one};
+  assign room_two  = {stq_two, pq_two};
+  assign same_dest = |(old_dest & young_dest);
+  assign old_go    = old_valid & |(old_dest & room_one);
   assign young_go  = old_go & young_valid & ~behind_first
-                   & (same_dest ? (young_stack ? stq_two : pq_two[young_bank])
-                                : (young_stack ? stq_one : pq_one[young_bank]));
+                   & (same_dest ? |(young_dest & room_two) : |(young_dest & room_one));
 
   assign head0_take = port0_older ? old_go : young_go;
   assign head1_take = port0_older ? young_go : old_go;
@@ -149,8 +170,8 @@ module nc_dispatch
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      old_to_bank[b]   = old_go & ~old_stack & (old_bank == b[1:0]);
-      young_to_bank[b] = young_go & ~young_stack & (young_bank == b[1:0]);
+      old_to_bank[b]   = old_go & old_dest[b];
+      young_to_bank[b] = young_go & young_dest[b];
       pq_valid[b]      = {old_to_bank[b] & young_to_bank[b], old_to_bank[b] | young_to_bank[b]};
       pq_ray0[b]       = old_to_bank[b] ? old_ray : young_ray;
       pq_addr0[b]      = old_to_bank[b] ? old_data[51:6] : young_data[51:6];
@@ -164,8 +185,8 @@ module nc_dispatch
   logic old_to_stack;
   logic young_to_stack;
 
-  assign old_to_stack   = old_go & old_stack;
-  assign young_to_stack = young_go & young_stack;
+  assign old_to_stack   = old_go & old_dest[4];
+  assign young_to_stack = young_go & young_dest[4];
   assign stq_valid      = {old_to_stack & young_to_stack, old_to_stack | young_to_stack};
   assign stq_ray0       = old_to_stack ? old_ray : young_ray;
   assign stq_op0        = old_to_stack ? old_op : young_op;

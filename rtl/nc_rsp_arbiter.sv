@@ -42,38 +42,77 @@ module nc_rsp_arbiter
   logic [1:0] credit_avail;
 
   // Round robin over four banks and the empty-stack responses
+  // The requests come from the partitions late in the cycle, while the
+  // pointer and the credits are registers. Each requester's set of rivals
+  // ahead of it is therefore decoded from the pointer first, and a request
+  // meets only a mask and a count of at most two on its way to a grant.
   logic [4:0] request;
   logic [4:0] grant;
   logic [4:0] grant_port;
   logic [2:0] pointer;
   logic [2:0] last_index;
-  logic [1:0] limit;
+  logic       limit_one;
+  logic       limit_two;
   logic       first_port;
-  logic [7:0] request_padded;
+  logic [4:0] ahead [5];
+  logic [4:0] in_turn;
+  logic [4:0] none_ahead;
+  logic [4:0] one_ahead;
 
-  assign request        = {ersp_valid, bank_rsp_valid};
-  assign request_padded = {3'b0, request};
-  assign limit          = {1'b0, credit_avail[0]} + {1'b0, credit_avail[1]};
-  assign first_port     = ~credit_avail[0];
+  assign request    = {ersp_valid, bank_rsp_valid};
+  assign limit_one  = credit_avail[0] ^ credit_avail[1];
+  assign limit_two  = credit_avail[0] & credit_avail[1];
+  assign first_port = ~credit_avail[0];
 
+  // Rivals ahead of each requester in the turn that starts at the pointer
   always_comb begin
-    logic [1:0] found;
+    logic [4:0] passed;
     logic [3:0] index;
 
-    found      = 2'd0;
-    grant      = 5'b0;
-    grant_port = 5'b0;
+    passed  = 5'b0;
+    in_turn = 5'b0;
+    for (int r = 0; r < 5; r++)
+      ahead[r] = 5'b0;
+    for (int i = 0; i < 5; i++) begin
+      index = {1'b0, pointer} + 4'(i);
+      if (index >= 4'd5)
+        index = index - 4'd5;
+      if (index < 4'd5) begin
+        ahead[index[2:0]]   = passed;
+        in_turn[index[2:0]] = 1'b1;
+        passed[index[2:0]]  = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int r = 0; r < 5; r++) begin
+      logic [4:0] rivals;
+
+      rivals        = request & ahead[r];
+      none_ahead[r] = rivals == 5'b0;
+      one_ahead[r]  = 1'b1;
+      for (int a = 0; a < 5; a++)
+        for (int b = a + 1; b < 5; b++)
+          if (rivals[a] && rivals[b])
+            one_ahead[r] = 1'b0;
+      grant[r]      = request[r] & in_turn[r]
+                    & ((limit_one & none_ahead[r]) | (limit_two & one_ahead[r]));
+      grant_port[r] = grant[r] & (first_port | ~none_ahead[r]);
+    end
+  end
+
+  // Last grant of the turn
+  always_comb begin
+    logic [3:0] index;
+
     last_index = pointer;
     for (int i = 0; i < 5; i++) begin
       index = {1'b0, pointer} + 4'(i);
       if (index >= 4'd5)
         index = index - 4'd5;
-      if (request_padded[index[2:0]] && found < limit) begin
-        grant[index[2:0]]      = 1'b1;
-        grant_port[index[2:0]] = (found == 2'd0) ? first_port : 1'b1;
-        last_index             = index[2:0];
-        found                  = found + 2'd1;
-      end
+      if (index < 4'd5 && grant[index[2:0]])
+        last_index = index[2:0];
     end
   end
 

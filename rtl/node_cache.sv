@@ -169,17 +169,23 @@ module node_cache
   logic [6:0]  head0_ray;
   logic [1:0]  head0_op;
   logic [63:0] head0_data;
+  logic [4:0]  head0_dest;
   logic        head0_take;
   logic        next0_valid;
   logic [2:0]  next0_stamp;
+  logic        head0_valid_next;
+  logic [2:0]  head0_stamp_next;
   logic        head1_valid;
   logic [2:0]  head1_stamp;
   logic [6:0]  head1_ray;
   logic [1:0]  head1_op;
   logic [63:0] head1_data;
+  logic [4:0]  head1_dest;
   logic        head1_take;
   logic        next1_valid;
   logic [2:0]  next1_stamp;
+  logic        head1_valid_next;
+  logic [2:0]  head1_stamp_next;
 
   // Ready is one flop for both ports
   always_ff @(posedge clk) begin
@@ -193,43 +199,49 @@ module node_cache
   assign trv1_ready = trv_ready;
 
   nc_port_in u_port_in0 (
-    .clk        (clk),
-    .rst_n      (top_rst_n),
-    .trv_valid  (trv0_valid),
-    .trv_ready  (trv_ready),
-    .trv_ray    (trv0_ray),
-    .trv_op     (trv0_op),
-    .trv_data   (trv0_data),
-    .stamp      (stamp),
-    .head_valid (head0_valid),
-    .head_stamp (head0_stamp),
-    .head_ray   (head0_ray),
-    .head_op    (head0_op),
-    .head_data  (head0_data),
-    .head_take  (head0_take),
-    .next_valid (next0_valid),
-    .next_stamp (next0_stamp),
-    .room       (port_room[0])
+    .clk             (clk),
+    .rst_n           (top_rst_n),
+    .trv_valid       (trv0_valid),
+    .trv_ready       (trv_ready),
+    .trv_ray         (trv0_ray),
+    .trv_op          (trv0_op),
+    .trv_data        (trv0_data),
+    .stamp           (stamp),
+    .head_valid      (head0_valid),
+    .head_stamp      (head0_stamp),
+    .head_ray        (head0_ray),
+    .head_op         (head0_op),
+    .head_data       (head0_data),
+    .head_dest       (head0_dest),
+    .head_take       (head0_take),
+    .next_valid      (next0_valid),
+    .next_stamp      (next0_stamp),
+    .head_valid_next (head0_valid_next),
+    .head_stamp_next (head0_stamp_next),
+    .room            (port_room[0])
   );
 
   nc_port_in u_port_in1 (
-    .clk        (clk),
-    .rst_n      (top_rst_n),
-    .trv_valid  (trv1_valid),
-    .trv_ready  (trv_ready),
-    .trv_ray    (trv1_ray),
-    .trv_op     (trv1_op),
-    .trv_data   (trv1_data),
-    .stamp      (stamp),
-    .head_valid (head1_valid),
-    .head_stamp (head1_stamp),
-    .head_ray   (head1_ray),
-    .head_op    (head1_op),
-    .head_data  (head1_data),
-    .head_take  (head1_take),
-    .next_valid (next1_valid),
-    .next_stamp (next1_stamp),
-    .room       (port_room[1])
+    .clk             (clk),
+    .rst_n           (top_rst_n),
+    .trv_valid       (trv1_valid),
+    .trv_ready       (trv_ready),
+    .trv_ray         (trv1_ray),
+    .trv_op          (trv1_op),
+    .trv_data        (trv1_data),
+    .stamp           (stamp),
+    .head_valid      (head1_valid),
+    .head_stamp      (head1_stamp),
+    .head_ray        (head1_ray),
+    .head_op         (head1_op),
+    .head_data       (head1_data),
+    .head_dest       (head1_dest),
+    .head_take       (head1_take),
+    .next_valid      (next1_valid),
+    .next_stamp      (next1_stamp),
+    .head_valid_next (head1_valid_next),
+    .head_stamp_next (head1_stamp_next),
+    .room            (port_room[1])
   );
 
   logic [1:0]        pq_valid [4];
@@ -249,40 +261,46 @@ module node_cache
   logic [1:0]        stq_credit;
 
   nc_dispatch u_dispatch (
-    .clk         (clk),
-    .rst_n       (top_rst_n),
-    .accept_any  (trv_ready & (trv0_valid | trv1_valid)),
-    .stamp       (stamp),
-    .head0_valid (head0_valid),
-    .head0_stamp (head0_stamp),
-    .head0_ray   (head0_ray),
-    .head0_op    (head0_op),
-    .head0_data  (head0_data),
-    .head0_take  (head0_take),
-    .next0_valid (next0_valid),
-    .next0_stamp (next0_stamp),
-    .head1_valid (head1_valid),
-    .head1_stamp (head1_stamp),
-    .head1_ray   (head1_ray),
-    .head1_op    (head1_op),
-    .head1_data  (head1_data),
-    .head1_take  (head1_take),
-    .next1_valid (next1_valid),
-    .next1_stamp (next1_stamp),
-    .pq_valid    (pq_valid),
-    .pq_ray0     (pq_ray0),
-    .pq_addr0    (pq_addr0),
-    .pq_ray1     (pq_ray1),
-    .pq_addr1    (pq_addr1),
-    .pq_credit   (pq_credit),
-    .stq_valid   (stq_valid),
-    .stq_ray0    (stq_ray0),
-    .stq_op0     (stq_op0),
-    .stq_entry0  (stq_entry0),
-    .stq_ray1    (stq_ray1),
-    .stq_op1     (stq_op1),
-    .stq_entry1  (stq_entry1),
-    .stq_credit  (stq_credit)
+    .clk              (clk),
+    .rst_n            (top_rst_n),
+    .accept_any       (trv_ready & (trv0_valid | trv1_valid)),
+    .stamp            (stamp),
+    .head0_valid      (head0_valid),
+    .head0_stamp      (head0_stamp),
+    .head0_ray        (head0_ray),
+    .head0_op         (head0_op),
+    .head0_data       (head0_data),
+    .head0_dest       (head0_dest),
+    .head0_take       (head0_take),
+    .next0_valid      (next0_valid),
+    .next0_stamp      (next0_stamp),
+    .head0_valid_next (head0_valid_next),
+    .head0_stamp_next (head0_stamp_next),
+    .head1_valid      (head1_valid),
+    .head1_stamp      (head1_stamp),
+    .head1_ray        (head1_ray),
+    .head1_op         (head1_op),
+    .head1_data       (head1_data),
+    .head1_dest       (head1_dest),
+    .head1_take       (head1_take),
+    .next1_valid      (next1_valid),
+    .next1_stamp      (next1_stamp),
+    .head1_valid_next (head1_valid_next),
+    .head1_stamp_next (head1_stamp_next),
+    .pq_valid         (pq_valid),
+    .pq_ray0          (pq_ray0),
+    .pq_addr0         (pq_addr0),
+    .pq_ray1          (pq_ray1),
+    .pq_addr1         (pq_addr1),
+    .pq_credit        (pq_credit),
+    .stq_valid        (stq_valid),
+    .stq_ray0         (stq_ray0),
+    .stq_op0          (stq_op0),
+    .stq_entry0       (stq_entry0),
+    .stq_ray1         (stq_ray1),
+    .stq_op1          (stq_op1),
+    .stq_entry1       (stq_entry1),
+    .stq_credit       (stq_credit)
   );
 
   // ==========================================================================
