@@ -15,6 +15,7 @@ foreach lib $::env(FAST_LIBS) {
 set checkpoint 3_place
 source flow/load.tcl
 source flow/settings_backend_$level.tcl
+source $::env(OPTIONS_HOOK)
 set reports $out_dir/reports
 
 set_routing_layers -signal $route_layers -clock $clock_layers
@@ -94,7 +95,7 @@ clock_tree_synthesis \
     -root_buf                     $clock_root_buffer \
     -sink_clustering_size         $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter \
-    -max_skew                     $clock_max_skew
+    $cts_skew_option              $clock_max_skew
 
 foreach {iterm net} $macro_clocks {
     $iterm connect $net

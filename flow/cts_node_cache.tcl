@@ -13,6 +13,7 @@ foreach lib $::env(FAST_LIBS) {
 set checkpoint 3_place
 source flow/load.tcl
 source flow/settings_backend_$level.tcl
+source $::env(OPTIONS_HOOK)
 set reports $out_dir/reports
 set db [ord::get_db]
 
@@ -42,7 +43,7 @@ clock_tree_synthesis \
     -root_buf                     $clock_root_buffer \
     -sink_clustering_size         $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter \
-    -max_skew                     $clock_max_skew
+    $cts_skew_option              $clock_max_skew
 set ::clock_tree_built 1
 
 # ----------------------------------------------------------------------------

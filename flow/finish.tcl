@@ -3,6 +3,7 @@
 # ============================================================================
 
 set ::clock_tree_built 1
+source $::env(OPTIONS_HOOK)
 
 # ----------------------------------------------------------------------------
 # Views
@@ -19,7 +20,7 @@ if {[info exists ::env(VIEW_CORNER)]} {
     set views $out_dir/views
     file mkdir $views
 
-    extract_parasitics -for_timing
+    extract_parasitics $extract_option
     write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib
 
     if {$corner eq "slow"} {
@@ -72,10 +73,10 @@ set reports $out_dir/reports
 # trees no slew, and an x1 inverter in ray_state's scan_en tree drove ten
 # loads at 333 ps against the 320 ps limit. Their case analysis is lifted
 # for this repair and the constraints are read again after it.
-extract_parasitics -for_timing
+extract_parasitics $extract_option
 global_route -start_incremental
 unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design -slew_margin $slew_margin -case_ports
+repair_design -slew_margin $slew_margin $case_ports_option
 read_sdc $::env(SDC)
 detailed_placement
 global_route -end_incremental
@@ -83,7 +84,7 @@ global_route -end_incremental
 if {[info exists ::env(ROUTE_HOOK)]} {
     source $::env(ROUTE_HOOK)
 }
-detailed_route -output_drc $reports/eco_drc.rpt -droute_time_limit $route_time_limit -verbose 1
+detailed_route -output_drc $reports/eco_drc.rpt $route_time_option $route_time_limit -verbose 1
 
 # ----------------------------------------------------------------------------
 # Fill
@@ -106,7 +107,7 @@ write_verilog $out_dir/6_final.v
 # ----------------------------------------------------------------------------
 # Extracted timing
 # ----------------------------------------------------------------------------
-extract_parasitics -for_timing
+extract_parasitics $extract_option
 report_clock_latency
 report_clock_skew -corner slow
 report_clock_skew -corner fast -hold

@@ -14,6 +14,7 @@ set ::clock_tree_built 1
 set checkpoint 4_cts
 source flow/load.tcl
 source flow/settings_backend_$level.tcl
+source $::env(OPTIONS_HOOK)
 set reports $out_dir/reports
 
 set_routing_layers -signal $route_layers -clock $clock_layers
@@ -106,7 +107,7 @@ repair_design -slew_margin $slew_margin
 if {[sta::worst_slack_cmd max] < 0} {
     repair_timing -setup -setup_margin $setup_margin
 }
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+repair_timing -hold -hold_margin $hold_margin $hold_missed_option
 detailed_placement
 route_globally $reports/congestion_repaired.rpt
 
@@ -131,7 +132,7 @@ if {$setup_worst < -$route_setup_reach} {
 # Detailed route
 # ----------------------------------------------------------------------------
 set route_args [list -output_drc $reports/route_drc.rpt -droute_end_iter $route_iterations \
-    -droute_time_limit $route_time_limit -verbose 1]
+    $route_time_option $route_time_limit -verbose 1]
 detailed_route {*}$route_args
 
 # ASAP7 states no antenna rules, so this normally finds nothing.

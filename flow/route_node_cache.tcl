@@ -34,8 +34,7 @@ report_worst_slack -min
 # ----------------------------------------------------------------------------
 # Repair on global routes
 # ----------------------------------------------------------------------------
-# Timing by the tables alone, as sign-off reads it.
-set_signoff_aim -placed
+source $::env(AIM_HOOK)
 
 # The electrical repair is left to the tree stage. On global routes it takes
 # every net that runs into or over a partition for one that needs sharper
