@@ -10,7 +10,7 @@ cache is checked with two Murphi models before its RTL. Both are run by
 ``make model`` (``make -C model``) with rumur, four threads, the generated C
 compiled with ``cc -O2 -mcx16 -pthread``. A run fails on any error, on a
 deadlock, on a liveness failure and on a run over five minutes. Build outputs
-and logs are kept in ``/var/cache/nc/murphi``. Fields that a state does not
+and logs are kept in ``build/murphi``. Fields that a state does not
 use are undefined, so that they do not multiply the states.
 
 ``model/messages.m`` holds the bank, the MSHR file with its lists and walker,

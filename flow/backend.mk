@@ -2,7 +2,7 @@
 # backend.mk : partitions from placement to GDS and sign-off
 # ============================================================================
 
-SIGNOFF_OUT ?= /var/cache/nc/signoff
+SIGNOFF_OUT ?= $(BUILD)/signoff
 KLAYOUT     ?= klayout
 CELL_GDS    := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
@@ -14,20 +14,29 @@ define backend_rules
 $(1)_BACKEND_ENV = $$($(1)_ENV) CELL_LIBS= MACRO_LIBS= \
     SLOW_LIBS="$$(CELL_LIBS_slow) $$(MACRO_LIBS_$(1))" \
     FAST_LIBS="$$(CELL_LIBS_fast) $$(MACRO_LIBS_$(1))"
-$(1)_BACKEND_STAGE = $$($(1)_STAGE) flow/settings_backend_$(1).tcl
+$(1)_BACKEND_STAGE = $$($(1)_STAGE) flow/settings_backend_$(1).tcl $(OPTIONS_HOOK)
 
-$(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/3_place.odb $$($(1)_BACKEND_STAGE) flow/cts.tcl
+$(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/stamps/cts
 	$$(call backend_stage,$(1),cts)
 
-$(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/4_cts.odb $$($(1)_BACKEND_STAGE) flow/route.tcl
+$$(eval $$(call stamp_rule,$(BUILD)/$(1)/stamps/cts,$(BUILD)/$(1)/3_place.odb $$($(1)_BACKEND_STAGE) \
+    flow/cts.tcl,$$($(1)_SETTINGS)))
+
+$(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/stamps/route
 	$$(call backend_stage,$(1),route)
 
-$(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/5_route.odb $$($(1)_BACKEND_STAGE) flow/finish.tcl $(ROUTE_HOOK)
+$$(eval $$(call stamp_rule,$(BUILD)/$(1)/stamps/route,$(BUILD)/$(1)/4_cts.odb $$($(1)_BACKEND_STAGE) \
+    flow/route.tcl,$$($(1)_SETTINGS)))
+
+$(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/stamps/finish
 	$$(call backend_stage,$(1),finish)
+
+$$(eval $$(call stamp_rule,$(BUILD)/$(1)/stamps/finish,$(BUILD)/$(1)/5_route.odb $$($(1)_BACKEND_STAGE) \
+    flow/finish.tcl $(ROUTE_HOOK),$$($(1)_SETTINGS)))
 
 # The stream's technology names its LEFs by absolute path, since KLayout
 # counts relative ones from the folder of the DEF.
-$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/6_final.odb
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/stamps/gds
 	sed -e 's|<lef-files>.*</lef-files>|$$(foreach lef,$(TECH_LEF) $(CELL_LEFS) $$(MACRO_LEFS_$(1)),<lef-files>$$(abspath $$(lef))</lef-files>)|' \
 	    $(PLATFORM_DIR)/KLayout/asap7.lyt > $(BUILD)/$(1)/stream.lyt
 	GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=$(1) -rd in_def=$(BUILD)/$(1)/final.def \
@@ -35,25 +44,17 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/6_final.odb
 	    -rd in_files="$(CELL_GDS)" -r $(FLOW_HOME)/util/def2stream.py \
 	    > $(BUILD)/$(1)/logs/stream.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/stream.log; false; }
 
-# Each corner's view is written in a session of its own.
-$(BUILD)/$(1)/views/final_%.done: $(BUILD)/$(1)/6_final.odb flow/finish.tcl
-	@mkdir -p $(BUILD)/$(1)/views
-	$$($(1)_ENV) VIEW_CORNER=$$* CELL_LIBS="$$(CELL_LIBS_$$*)" $(PNR_RUN) \
-	    -log $(BUILD)/$(1)/logs/views_final_$$*.log flow/finish.tcl > /dev/null 2>&1 \
-	    || { tail -30 $(BUILD)/$(1)/logs/views_final_$$*.log; false; }
-	$(PNR_CHECK) $(BUILD)/$(1)/logs/views_final_$$*.log
-	touch $$@
+$$(eval $$(call stamp_rule,$(BUILD)/$(1)/stamps/gds,$(BUILD)/$(1)/6_final.odb,$(CELL_GDS)))
 
-cts-$(1):     $(BUILD)/$(1)/4_cts.odb
-route-$(1):   $(BUILD)/$(1)/5_route.odb
-final-$(1):   $(BUILD)/$(1)/6_final.odb
-gds-$(1):     $(BUILD)/$(1)/final.gds
-views-final-$(1): $(foreach corner,$(CORNERS),$(BUILD)/$(1)/views/final_$(corner).done)
+cts-$(1):   $(BUILD)/$(1)/4_cts.odb
+route-$(1): $(BUILD)/$(1)/5_route.odb
+final-$(1): $(BUILD)/$(1)/6_final.odb
+gds-$(1):   $(BUILD)/$(1)/final.gds
 
 signoff-$(1): $(BUILD)/$(1)/final.gds
-	$(SIGNOFF) run signoff/$(1).toml --out $(SIGNOFF_OUT)/$(1)
+	$(SIGNOFF) run signoff/$(1).toml --out $(SIGNOFF_OUT)/$(1) $(SIGNOFF_ARGS)
 
-.PHONY: cts-$(1) route-$(1) final-$(1) gds-$(1) views-final-$(1) signoff-$(1)
+.PHONY: cts-$(1) route-$(1) final-$(1) gds-$(1) signoff-$(1)
 endef
 
 # $(1) level, $(2) stage script

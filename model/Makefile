@@ -2,7 +2,7 @@
 # Makefile : protocol model runs
 # ============================================================================
 
-BUILD   ?= /var/cache/nc/murphi
+BUILD   ?= $(abspath $(MODEL_DIR)/../build/murphi)
 RUMUR   ?= rumur
 CC      ?= cc
 CFLAGS  ?= -O2 -mcx16 -pthread

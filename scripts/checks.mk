@@ -1,9 +1,28 @@
 # ============================================================================
-# checks.mk : scan shift, flat timing and summed IR drop
+# checks.mk : the project's own checks of the built levels
 # ============================================================================
 
 CHECKS_DIR        ?= $(BUILD)/checks
 CHECK_SIGNOFF_DIR  = $(or $(SIGNOFF_OUT),$(BUILD)/signoff)
+
+# ----------------------------------------------------------------------------
+# Floorplan, utilization and SLVT share
+# ----------------------------------------------------------------------------
+# Utilization is that of the placement, from which the outlines are derived.
+floorplan-check-%:
+	python3 scripts/check_floorplan.py --level $* --def $(BUILD)/$*/3_place.def --legal \
+	    $(if $(filter node_cache,$*),--lef $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views/$(p).lef))
+
+floorplan-check: $(addprefix floorplan-check-,$(LEVELS))
+
+slvt-check:
+	python3 scripts/check_slvt.py $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.v)
+
+# ----------------------------------------------------------------------------
+# West-edge budgets of the ECO revision
+# ----------------------------------------------------------------------------
+eco-budget:
+	python3 scripts/check_eco_budget.py --def $(BUILD)/node_cache/final.def
 
 # ----------------------------------------------------------------------------
 # Scan shift
@@ -40,7 +59,13 @@ flat-timing:
 ir-sum:
 	python3 scripts/check_ir_sum.py $(foreach level,$(LEVELS),--out $(level)=$(CHECK_SIGNOFF_DIR)/$(level))
 
-checks:
-	$(MAKE) -k scan-shift flat-timing ir-sum
+# ----------------------------------------------------------------------------
+# RTL changes after freeze
+# ----------------------------------------------------------------------------
+rtl-changes:
+	scripts/prove_rtl_changes.sh $(CHECKS_DIR)/rtl_changes
 
-.PHONY: scan-shift flat-timing ir-sum checks
+checks:
+	$(MAKE) -k rtl-changes floorplan-check slvt-check eco-budget scan-shift flat-timing ir-sum
+
+.PHONY: floorplan-check slvt-check eco-budget scan-shift flat-timing ir-sum rtl-changes checks

@@ -62,14 +62,14 @@ model = ["sim/fakeram7_128x64.sv"]
 name   = "cache_bank"
 lef    = "build/cache_bank/views/cache_bank.lef"
 gds    = "build/cache_bank/final.gds"
-report = "/var/cache/nc/so_bank/report.json"
+report = "build/signoff/cache_bank/report.json"
 lib    = { slow = "build/cache_bank/views/cache_bank_slow.lib", typical = "build/cache_bank/views/cache_bank_typical.lib", fast = "build/cache_bank/views/cache_bank_fast.lib" }
 
 [[macro]]
 name   = "ray_state"
 lef    = "build/ray_state/views/ray_state.lef"
 gds    = "build/ray_state/final.gds"
-report = "/var/cache/nc/so_ray/report.json"
+report = "build/signoff/ray_state/report.json"
 lib    = { slow = "build/ray_state/views/ray_state_slow.lib", typical = "build/ray_state/views/ray_state_typical.lib", fast = "build/ray_state/views/ray_state_fast.lib" }
 
 # ----------------------------------------------------------------------------

@@ -6,7 +6,7 @@
 
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out=${X_RESET_OUT:-/var/cache/nc/x_reset}
+out=${X_RESET_OUT:-$root/build/checks/x_reset}
 mkdir -p "$out"
 cd "$root" || exit 1
 
