@@ -170,14 +170,18 @@ Group                Edge and span                         Ports
 trv0_*, trv1_*       west, y 115.86 to 247.86 um           150
 rsp0_*, rsp1_*       west, with the requests               1,174
 l2req_*, l2fill_*    south, x 338.8 to 368.9 um            583
-clk, rst_n           notch floor, from x = 371.862 um      2
+clk, rst_n           notch floor, from x = 371.868 um      2
 apb_*                notch floor, after clk and rst_n      83
 scan_*               notch floor, after APB                52
 ==================== ==================================== =======
 
 The pin placer takes regions on the outer edges only, so the notch pins are
 set one by one on M5 tracks, 0.096 um apart, in the order of the table and
-each group by name.
+each group by name. The router takes the notch for a wide obstruction, which
+needs 72 nm of spacing on M5, so each notch pin ends 0.096 um below the
+notch floor. Pins that touched the floor left 137 shorts, 137 end-of-line
+and 137 off-track markers (run r12), and pins 0.048 um below it left 137
+spacing markers (run r15).
 
 5 Macros
 ========

@@ -303,7 +303,41 @@ report_worst_slack -min
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-repair_design
+# The mode inputs are held constant by the constraints, so the timer gives
+# their trees no slew, and scan_en leaves reached 335 ps after routing
+# against the 320 ps limit. Their case analysis is lifted for the electrical
+# repair, which keeps a margin for what routing adds, and the constraints are
+# read again after it. The repair on extracted routes cannot do this at the
+# top, where it also buffers thousands of nets over the partitions.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin $slew_margin $case_ports_option
+
+# The scan_en tree spreads each leaf over a hundred microns, and its routed
+# wires came out half again as long as estimated (a BUFx8 leaf with 33
+# loads and 271 um read 373 ps). Its nets alone are repaired again with
+# shorter wires and a wider margin, every other net being held.
+set enable_nets {}
+set pending [get_nets -of_objects [get_ports scan_en]]
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend enable_nets [get_full_name $net]
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $pin]
+        if {![regexp {^(BUF|INV)} [get_property $cell ref_name]]} continue
+        foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+            lappend pending {*}[get_nets -quiet -of_objects $output]
+        }
+    }
+}
+set held [lmap net [get_nets *] {
+    expr {[get_full_name $net] in $enable_nets ? [continue] : $net}
+}]
+puts "scan_en tree: [llength $enable_nets] nets, [llength $held] held"
+set_dont_touch $held
+repair_design -slew_margin $enable_slew_margin -max_wire_length $enable_wire_length $case_ports_option
+unset_dont_touch $held
+read_sdc $::env(SDC)
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

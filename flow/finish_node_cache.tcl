@@ -14,7 +14,48 @@ set ::clock_tree_built 1
 set checkpoint 5_route
 source flow/load.tcl
 source flow/settings_backend_$level.tcl
+source $::env(OPTIONS_HOOK)
 set reports $out_dir/reports
+
+# ----------------------------------------------------------------------------
+# Timing ECO
+# ----------------------------------------------------------------------------
+# The last setup, hold, slew and load misses are repaired on extracted
+# routes by the layout tool's own repair, which reroutes what it changes,
+# moves late long nets to faster layers first, and undoes a round that
+# loses. A check route after it routes the new nets and restores the
+# patches that extraction drops from the wires it did not touch.
+extract_parasitics $extract_option
+
+# Slew and load are repaired on the nets that break a limit alone, every
+# other net being held, since the repair otherwise also buffers thousands of
+# nets over the partitions. Long nets in the crowded spine ran on low layers
+# and read up to 358 ps at their loads.
+set limit_nets {}
+with_output_to_variable limits {report_check_types -max_slew -max_capacitance -violators}
+foreach line [split $limits "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+        set object [get_pins -quiet $name]
+        if {![llength $object]} {
+            set object [get_ports -quiet $name]
+        }
+        lappend limit_nets {*}[lmap net [get_nets -quiet -of_objects $object] {get_full_name $net}]
+    }
+}
+set limit_nets [lsort -unique $limit_nets]
+puts "limits: [llength $limit_nets] nets over a slew or load limit: [lrange $limit_nets 0 9]"
+if {[llength $limit_nets]} {
+    set held [lmap net [get_nets *] {
+        expr {[get_full_name $net] in $limit_nets ? [continue] : $net}
+    }]
+    set_dont_touch $held
+    repair_design -slew_margin $slew_margin
+    unset_dont_touch $held
+}
+
+source $::env(ROUTE_HOOK)
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $route_iterations \
+    $route_time_option $route_time_limit -verbose 1
 
 # ----------------------------------------------------------------------------
 # Fill
@@ -90,7 +131,7 @@ close $bump_file
 # ----------------------------------------------------------------------------
 # Extracted timing
 # ----------------------------------------------------------------------------
-extract_parasitics -for_timing
+extract_parasitics $extract_option
 report_clock_latency
 report_clock_skew -corner slow
 report_clock_skew -corner fast -hold

@@ -36,16 +36,20 @@ set_io_pin_constraint -pin_names [ports_matching {l2req_* l2fill_*}] \
 # The clock and the reset enter at the inner corner, the point of the L
 # nearest its centroid, and APB and scan follow them east in this order. The
 # pin placer takes regions on the outer edges only, so these pins are set
-# one by one on M5 tracks, two tracks apart.
+# one by one on M5 tracks, two tracks apart. The router counts the notch as
+# an obstruction, and a wide one, so each pin ends two track pitches short
+# of the notch floor, beyond the 72 nm spacing to wide metal.
 set notch_ports [concat clk rst_n apb_pclk apb_preset_n \
     [lsort -dictionary [ports_matching {apb_p*}]] \
     [lsort -dictionary [ports_matching {scan_*}]]]
 set x [expr {$notch_x + $notch_pin_offset}]
-set y [expr {$notch_y - [lindex $notch_pin_size 1] / 2.0}]
+set x [expr {$m5_track_offset + ceil(($x - $m5_track_offset) / $m5_track_pitch) * $m5_track_pitch}]
+set y [expr {$notch_y - $notch_pin_inset - [lindex $notch_pin_size 1] / 2.0}]
 set placed {}
 foreach port $notch_ports {
     if {$port in $placed} continue
-    place_pin -pin_name $port -layer M5 -location [list $x $y] -pin_size $notch_pin_size
+    place_pin -pin_name $port -layer M5 -location [list [format %.3f $x] [format %.3f $y]] \
+        -pin_size $notch_pin_size
     lappend placed $port
     set x [expr {$x + $notch_pin_step}]
 }

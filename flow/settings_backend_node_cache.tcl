@@ -29,6 +29,14 @@ set trunk_trim_buffers     {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_
 # ----------------------------------------------------------------------------
 set setup_margin           0
 set hold_margin            10
+set slew_margin            10
+set enable_slew_margin     30
+set enable_wire_length     60
+set routed_setup_margin    5
+# The electrical repair on extracted routes takes every net into or over a
+# partition for one that needs sharper edges, and its 6,800 buffers cost
+# 240 ps of setup, so the top repairs slew in the tree stage instead.
+set routed_design_repair   0
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -44,6 +52,7 @@ set route_setup_reach      200
 # at the notch pins, which further rounds do not move.
 set route_iterations       20
 set route_threads          8
+set route_time_limit       2400
 
 # ----------------------------------------------------------------------------
 # Bumps

@@ -32,6 +32,7 @@ set slew_margin            10
 # The routed repair keeps a margin, since sign-off read setup 3 ps worse
 # than the flow's own extraction.
 set routed_setup_margin    5
+set routed_design_repair   1
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -41,6 +41,9 @@ set south_layers  {M5 M7}
 set notch_pin_offset 2.016
 set notch_pin_step   0.096
 set notch_pin_size   {0.024 0.192}
+set notch_pin_inset  0.096
+set m5_track_offset  0.012
+set m5_track_pitch   0.048
 
 # ----------------------------------------------------------------------------
 # Power grid
