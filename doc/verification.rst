@@ -46,14 +46,16 @@ Run                    Checks                                                   
                        a spill into a set whose four ways are reserved as their walks   decision on tag forwarding
                        end, an allocation that evicts a spill line just before a spill
                        to that line
-``misses``             joins, both ports on one line, both nodes in turn, more misses   Interface 10.2, 10.3, 10.5, R3, R8, R12,
-                       than MSHRs, misses in every cycle around a fill, refill behind   second review 1, 2, 3, 5, model 5.1
-                       a writeback with the request port stalled and with its credits
+``misses``             joins, both ports on one line, both nodes in turn, more misses   Interface 10.2, 10.3, 10.4, 10.5, R3, R8,
+                       than MSHRs, misses in every cycle around a fill, refill behind   R12, Spec 6, second review 1, 2, 3, 5,
+                       a writeback with the request port stalled and with its credits   model 5.1
                        held, two parked operations of one ray, spill state kept
                        across a fill, the wait list, refill retries of rays above
-                       95, reserved ways under partial fills, a miss on a line just
-                       loaded by the walker, lines differing in one tag bit for each
-                       of 38 bits
+                       95, every ray's refill held while another ray's spill is
+                       acknowledged, reserved ways under partial fills, a miss on a
+                       line just loaded by the walker, lines differing in one tag bit
+                       for each of 38 bits, an allocation refused on each of the 32
+                       MSHRs
 ``credits``            both response ports at zero credits with responses in all        Interface 10.7, R2
                        four banks, then L2 ready and credit stalls under random
                        traffic
@@ -229,12 +231,78 @@ another set ends on way 1, and a later line then takes that way. A
 present flag set for the neighbouring set shows only for a line with tag
 0 right after a core reset. Bit 0 of the fourth holding entry's spill data
 was not reached, because the spills queued behind the full response FIFO
-did not fill all four entries. ``ray_state`` still misses its bar by one.
-Its survivors are in the MSHR file (refill mask, list head, the empty-list
-flags of a load and of a refusal) and in the stack unit's busy flag, and
-they need cases beyond those of this run.
+did not fill all four entries. ``ray_state`` still missed its bar by one
+after this run. Its survivors are taken up in section 3.4.
 
-3.4 Four-State Reset
+3.4 Ray-State Mutants
+---------------------
+
+Two cases were added to the ``misses`` run for the survivors of
+``ray_state``.
+
+In the first, every ray in turn pops into a refill that misses, and the L2
+model holds the refill's fill beat. Meanwhile the ray 64 apart pushes its
+ninth entry, and its spill is written and acknowledged. The ray's next POP
+must wait for its own refill and return the refilled entry. The case fails if
+a refill hits, because it would then never be outstanding. Between the two
+halves of the sweep, rays 64 to 127 pop back to one entry while rays 0 to 63
+push, so that pushes of other rays are under way as refill data lands.
+
+In the second, an allocation is refused because the four ways of its set are
+reserved, once on each of the 32 MSHRs. The design gives a miss the lowest
+free MSHR, so held lines of other sets take the entries below the one to be
+refused. The refused ray must be served once the held lines land.
+
+The mutants that these cases caught are listed in the table below.
+
+=============================================  ===========================================
+Mutant                                         Caught by
+=============================================  ===========================================
+busy flag of ray 48 cleared by the spill       ``misses``, every ray's refill held while
+acknowledgement of any ray                     another ray's spill is acknowledged
+empty-list flag of a refusal on MSHR 26        ``misses``, an allocation refused on each
+inverted                                       MSHR
+push not aborted when refill data lands in     ``misses``, pushes under way as refill data
+its data stage (control)                       lands
+=============================================  ===========================================
+
+The figures at the default seed are given in the table below.
+
+=============  ============  ============  ================  ================
+Level          All, before   All, after    Control, before   Control, after
+=============  ============  ============  ================  ================
+ray_state      25 of 30      27 of 30      16 of 20          17 of 20
+node_cache     29 of 30      29 of 30      20 of 20          20 of 20
+=============  ============  ============  ================  ================
+
+The two cases add about 22,000 cycles to the ``misses`` run, which now takes
+39,924 cycles against the 60,000 of the watchdog, and 3.3 s in the sign-off's
+bench check. The ten runs take 21 s there. The top's bench, coverage and
+mutant checks, as CI runs them, took 9 min 36 s before and 10 min 55 s after,
+on a machine shared with layout runs, and its mutant check 573 s and 648 s.
+
+Three mutants of each draw survive, and none of them can be shown at the
+block's ports.
+
+* Four change the MSHR file only for an entry that holds both a list of rays
+  and refill sectors. They are the list head of MSHR 8 written by a refill
+  that joins it, the list head of MSHR 31 written into MSHR 15 when a node
+  miss joins its empty list, the empty-list flag of a walker load held at 1,
+  and the empty-list flag of a join held at 0 (control). A refill names a line
+  in the spill region, where no node pointer may fall (Node Cache Interface,
+  section 3), so a node miss and a refill never share an MSHR. At the
+  partition's own ports the banks' miss inputs are free, which is why the
+  partition's draw counts these mutants.
+* One lets a commit set the stack count of ray 112 in the first cycle of a
+  reset (control). Every later reset cycle clears the count again, and a core
+  reset of four edges or more, the shortest that the interface specifies,
+  holds the partition in reset for at least four cycles.
+* One drops the reset term from the enable of the L2 read register's clock
+  gate (control). The top's read stage enters reset a cycle before the
+  partition and its count stays at zero, so the read ready input is high in
+  every cycle of the partition's reset and the gate is open anyway.
+
+3.5 Four-State Reset
 --------------------
 
 ``tests/x_reset/run.sh`` runs its own bench in the simulator in four states

@@ -1107,9 +1107,11 @@ module node_cache_tb;
     test_spill_state_kept();
     test_wait_list();
     test_refill_retry();
+    test_refill_against_spill();
     test_reserved_ways();
     test_walk_then_miss();
     test_tag_bits();
+    test_refused_allocation();
     drain();
   endtask
 
@@ -1376,6 +1378,154 @@ module node_cache_tb;
         wait_all();
       end
     end
+  endtask
+
+  task automatic wait_reads(int unsigned target);
+    int waited;
+    waited = 0;
+    while (u_l2.reads < target && waited < 400) begin
+      tick();
+      waited++;
+    end
+    if (u_l2.reads < target)
+      hang($sformatf("%0d L2 reads of %0d within 400 cycles", u_l2.reads, target));
+  endtask
+
+  // held lines in banks 0, 2 and 3, one per set
+  function automatic logic [51:0] filler_line(int entry, int index);
+    int bank;
+    bank = index % 3;
+    if (bank != 0)
+      bank++;
+    return thrash_line(bank, index / 3, 600 + entry);
+  endfunction
+
+  // An allocation refused because the four ways of its set are reserved,
+  // once on each MSHR. The design gives a miss the lowest free MSHR, so
+  // held fillers take the entries below the one to refuse. For the first
+  // four entries a held placeholder keeps the entry while the four lines
+  // of the set allocate above it, and is then let through. The refused
+  // ray must be served once the held lines land.
+  task automatic test_refused_allocation();
+    u_l2.latency_min = 4;
+    u_l2.latency_max = 8;
+    for (int entry = 0; entry < MSHR_ENTRIES; entry++) begin
+      logic [51:0] lines [5];
+      logic [51:0] placeholder;
+      int          fillers;
+      int unsigned reads_before;
+
+      for (int way = 0; way < 5; way++) begin
+        lines[way] = thrash_line(1, 29, 700 + 5 * entry + way);
+        hold_line(lines[way]);
+      end
+      placeholder = thrash_line(1, 28, 900 + entry);
+      fillers = (entry < 4) ? entry : entry - 4;
+      for (int index = 0; index < fillers; index++)
+        hold_line(filler_line(entry, index));
+
+      reads_before = u_l2.reads;
+      if (entry >= 4) begin
+        for (int way = 0; way < 4; way++)
+          send(way, OP_FETCH, {12'd0, lines[way]});
+        wait_reads(reads_before + 4);
+      end
+      for (int index = 0; index < fillers; index++)
+        send(8 + index, OP_FETCH, {12'd0, filler_line(entry, index)});
+      wait_reads(reads_before + ((entry >= 4) ? 4 : 0) + fillers);
+      if (entry < 4) begin
+        hold_line(placeholder);
+        send(5, OP_FETCH, {12'd0, placeholder});
+        wait_reads(reads_before + fillers + 1);
+        for (int way = 0; way < 4; way++)
+          send(way, OP_FETCH, {12'd0, lines[way]});
+        wait_reads(reads_before + fillers + 5);
+        release_line(placeholder);
+        wait_ray(5);
+      end
+
+      send(4, OP_FETCH, {12'd0, lines[4]});
+      wait_cycles(40);
+      for (int way = 0; way < 5; way++)
+        release_line(lines[way]);
+      for (int index = 0; index < fillers; index++)
+        release_line(filler_line(entry, index));
+      wait_all(3000);
+    end
+  endtask
+
+  // Each ray in turn pops into a refill that misses and is held, while
+  // its partner (the ray 64 apart) spills and the spill is acknowledged.
+  // The ray's next POP must still wait for its own refill.
+  task automatic refill_against_spill(int first);
+    for (int ray = first; ray < first + RAYS / 2; ray++) begin
+      int unsigned reads_before;
+      reads_before = u_l2.spill_reads;
+      u_l2.hold_refills = 1;
+      send(ray, OP_POP);
+      push_series(ray ^ (RAYS / 2), 1);
+      wait_ray(ray);
+      send(ray, OP_POP);
+      wait_cycles(10);
+      u_l2.hold_refills = 0;
+      wait_ray(ray);
+      if (u_l2.spill_reads == reads_before)
+        report_error($sformatf("the refill of ray %0d hit, so it was never outstanding", ray));
+    end
+  endtask
+
+  task automatic test_refill_against_spill();
+    int unsigned writes_before;
+
+    u_l2.latency_min = 4;
+    u_l2.latency_max = 8;
+
+    // one spilled sector per ray
+    for (int ray = 0; ray < RAYS; ray++)
+      push_series(ray, 9);
+    wait_all();
+    wait_cycles(60);
+
+    // evict sets 0 to 7 of every bank, which hold the first spills
+    writes_before = u_l2.writes;
+    for (int tag = 0; tag < 5; tag++)
+      for (int set = 0; set < 8; set++)
+        for (int bank = 0; bank < 4; bank++) begin
+          int ray;
+          ray = 4 * set + bank;
+          if (busy[ray])
+            wait_ray(ray);
+          send(ray, OP_FETCH, {12'd0, thrash_line(bank, set, 400 + tag)});
+        end
+    wait_all();
+    if (u_l2.writes - writes_before < RAYS)
+      report_error($sformatf("evicting the spill lines wrote back %0d sectors, expected %0d",
+                             u_l2.writes - writes_before, RAYS));
+
+    // one entry left on chip, and the partners of rays 0 to 63 at eight
+    repeat (4) begin
+      for (int ray = 0; ray < RAYS; ray++)
+        send(ray, OP_POP);
+      wait_all();
+    end
+    for (int ray = RAYS / 2; ray < RAYS; ray++)
+      push_series(ray, 7);
+    wait_all();
+    refill_against_spill(0);
+
+    // Rays 64 to 127 pop back to one entry, refilling the sector that they
+    // just spilled, while rays 0 to 63 push back to eight entries. Pushes
+    // of other rays are then under way as the refills land.
+    for (int round = 0; round < 8; round++) begin
+      for (int ray = 0; ray < RAYS / 2; ray++) begin
+        send(ray + RAYS / 2, OP_POP);
+        if (round >= 3)
+          push_series(ray, 1);
+      end
+      wait_all();
+    end
+    refill_against_spill(RAYS / 2);
+    pop_all(0, RAYS - 1);
   endtask
 
   // every MSHR busy, and the rest of the rays on one new shared line
