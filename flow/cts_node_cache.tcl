@@ -20,6 +20,36 @@ set db [ord::get_db]
 set_routing_layers -signal $route_layers -clock $clock_layers
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# Sign-off wants a buffer between a port and any logic gate, and 54 ports
+# (APB, resets, scan_en, l2fill_valid) met gates directly in r15. Those
+# ports get one, placed by the tool near their pins, ahead of the tree so
+# that repair takes in its delay. Ports on registers and buffers keep their
+# short paths for the west-edge budgets, and the clocks are left alone.
+set gate_ports {}
+foreach port [concat [all_inputs] [all_outputs]] {
+    if {[get_full_name $port] in {clk apb_pclk}} continue
+    foreach net [get_nets -quiet -of_objects $port] {
+        foreach pin [get_pins -quiet -of_objects $net] {
+            set cell [get_full_name [get_cells -of_objects $pin]]
+            set inst [$block findInst $cell]
+            if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+            if {![regexp {^(BUF|INV|DFF|SDF)} [[$inst getMaster] getName]]} {
+                lappend gate_ports $port
+                break
+            }
+        }
+    }
+}
+foreach port [lsort -unique $gate_ports] {
+    insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects $port] \
+        -buffer_name port_buffer -net_name port_net
+}
+puts "cts: [llength [lsort -unique $gate_ports]] ports buffered ahead of logic"
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Partition clock pins off the tree
 # ----------------------------------------------------------------------------
 # The tree builder would hang the partitions on a macro tree of their own,

@@ -29,12 +29,26 @@ for path in cells.split():
 # ----------------------------------------------------------------------------
 # Partitions
 # ----------------------------------------------------------------------------
-# Each partition is read into a layout of its own. Its kit cells are mapped
-# onto the top's, with their shapes dropped first so that they are not
-# doubled, and so are the kit's RAMs, which have no layout. Every other
-# cell (the partition and its vias) is copied, under the partition's name
-# as a prefix where the top already holds a cell of that name.
+# Each partition is read into a layout of its own and copied cell by cell,
+# shapes and instances, so that its hierarchy and names stay as in its own
+# GDS. Its kit cells are the top's, and so are the kit's RAMs, which have no
+# layout, and the vias that the top draws alike. Every other cell is
+# copied, under the partition's name as a prefix where the top already
+# holds a different cell of that name.
 allowed = re.compile(empty) if empty else None
+
+
+def same_cell(part, cell, other):
+    """A leaf cell of the partition drawn exactly as the top's cell of that name."""
+    if not cell.is_leaf() or not other.is_leaf():
+        return False
+    for index in part.layer_indexes():
+        mine = pya.Region(cell.shapes(index))
+        theirs = pya.Region(other.shapes(layout.layer(part.get_info(index))))
+        if not (mine ^ theirs).is_empty():
+            return False
+    return True
+
 
 for path in partitions.split():
     part = pya.Layout()
@@ -44,22 +58,38 @@ for path in partitions.split():
     if target is None:
         print(f"merge: {part_top.name} is not placed in {top}", flush=True)
         sys.exit(1)
+    if abs(part.dbu - layout.dbu) > 1e-9:
+        print(f"merge: {path} has a database unit of {part.dbu}, the top {layout.dbu}", flush=True)
+        sys.exit(1)
 
-    mapping = pya.CellMapping()
+    layers = {index: layout.layer(part.get_info(index)) for index in part.layer_indexes()}
+    cell_map = {}
+    copied = []
     for cell in part.each_cell():
         if cell.cell_index() == part_top.cell_index():
-            mapping.map(cell.cell_index(), target.cell_index())
+            cell_map[cell.cell_index()] = target.cell_index()
+            copied.append(cell)
         elif (KIT_CELL.match(cell.name) or (allowed and allowed.match(cell.name))) \
                 and layout.has_cell(cell.name):
-            cell.clear_shapes()
-            mapping.map(cell.cell_index(), layout.cell(cell.name).cell_index())
+            cell_map[cell.cell_index()] = layout.cell(cell.name).cell_index()
+        elif layout.has_cell(cell.name) and same_cell(part, cell, layout.cell(cell.name)):
+            cell_map[cell.cell_index()] = layout.cell(cell.name).cell_index()
         else:
             name = cell.name
             if layout.has_cell(name):
                 name = f"{part_top.name}_{name}"
-            mapping.map(cell.cell_index(), layout.add_cell(name))
-    target.copy_tree_shapes(part_top, mapping)
-    print(f"merge: {part_top.name} from {path}, {part.cells()} cells")
+            cell_map[cell.cell_index()] = layout.add_cell(name)
+            copied.append(cell)
+
+    for cell in copied:
+        destination = layout.cell(cell_map[cell.cell_index()])
+        for index, layer in layers.items():
+            destination.shapes(layer).insert(cell.shapes(index))
+        for instance in cell.each_inst():
+            array = instance.cell_inst.dup()
+            array.cell_index = cell_map[array.cell_index]
+            destination.insert(array)
+    print(f"merge: {part_top.name} from {path}, {part.cells()} cells, {len(copied)} copied", flush=True)
 
 # ----------------------------------------------------------------------------
 # Checks and output

@@ -118,6 +118,15 @@ if {[llength $free_ports] < $wanted} {
 # ----------------------------------------------------------------------------
 # Order and stitch
 # ----------------------------------------------------------------------------
+proc excluded_last {name} {
+    foreach pattern $::scan_last_excluded {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set die_top    [[$block getDieArea] yMax]
 set band       [dbu 4.32]
 set report     [open $out_dir/reports/scan_chains.txt w]
@@ -156,14 +165,11 @@ dict for {domain count} $scan_chains {
 
         # A chain must not end on the first stage of a synchronizer.
         set last [llength $order]
-        while {$last > 1 && [llength $scan_last_excluded] &&
-               [lsearch -glob $scan_last_excluded [[lindex $order [expr {$last - 1}]] getName]] >= 0} {
+        while {$last > 1 && [excluded_last [[lindex $order [expr {$last - 1}]] getName]]} {
             incr last -1
         }
         if {$last < [llength $order]} {
-            set tail [lindex $order [expr {$last - 1}]]
-            set order [lreplace $order [expr {$last - 1}] [expr {$last - 1}]]
-            set order [linsert $order 0 $tail]
+            set order [concat [lrange $order $last end] [lrange $order 0 [expr {$last - 1}]]]
         }
 
         set scan_in [$block findBTerm "scan_in\[$index\]"]
