@@ -215,7 +215,9 @@ read-only field completes without error and changes nothing.
 -------------
 
 The registers are listed in the table below. The bit fields of STATUS are
-given in the table after it.
+given in the table after it. Every register is a 32-bit word at a word
+offset, and an access is decoded from ``apb_paddr[11:2]`` alone, so the two
+low address bits are not read.
 
 ======== ================ ======== ============ =====================================================
 Offset   Name             Access   Reset        Meaning

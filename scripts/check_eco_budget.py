@@ -24,6 +24,7 @@ foreach lef {{{lefs}}} {{ read_lef $lef }}
 {load}
 source {flow_home}/platforms/asap7/setRC.tcl
 {parasitics}
+set ::clock_tree_built {tree}
 foreach sdc {{{sdcs}}} {{ source $sdc }}
 
 set west_in  [get_ports -filter "direction == input"  {{trv0_* trv1_* rsp0_* rsp1_*}}]
@@ -44,6 +45,7 @@ def main():
     parser = argparse.ArgumentParser(description="Time the west-edge port paths against the ECO budgets.")
     parser.add_argument("--def", dest="def_file", help="placed DEF of the top (default: its global placement)")
     parser.add_argument("--verilog", help="a netlist in place of the DEF, timed without wires")
+    parser.add_argument("--spef", help="extracted parasitics of the routed DEF at SS; the clocks are then propagated")
     arguments = parser.parse_args()
 
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
@@ -61,13 +63,15 @@ def main():
     else:
         design = arguments.def_file or "build/node_cache/2_gpl.def"
         load = f"read_def {design}"
-        parasitics = "estimate_parasitics -placement"
-    for path in [design] + libs + lefs + sdcs:
+        parasitics = f"read_spef {arguments.spef}" if arguments.spef else "estimate_parasitics -placement"
+    inputs = [design] + libs + lefs + sdcs + ([arguments.spef] if arguments.spef else [])
+    for path in inputs:
         if not os.path.isfile(path):
             raise CheckError(f"not found: {path}")
 
     script = SESSION.format(libs=" ".join(libs), tech=f"{kit}/lef/asap7_tech_1x_201209.lef", lefs=" ".join(lefs),
-                            load=load, flow_home=flow_home, parasitics=parasitics, sdcs=" ".join(sdcs))
+                            load=load, flow_home=flow_home, parasitics=parasitics, sdcs=" ".join(sdcs),
+                            tree=1 if arguments.spef else 0)
     with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as handle:
         handle.write(script)
     try:

@@ -21,8 +21,11 @@ slvt-check:
 # ----------------------------------------------------------------------------
 # West-edge budgets of the ECO revision
 # ----------------------------------------------------------------------------
+# The routed top is timed on its sign-off parasitics with the clocks
+# propagated.
 eco-budget:
-	python3 scripts/check_eco_budget.py --def $(BUILD)/node_cache/final.def
+	python3 scripts/check_eco_budget.py --def $(BUILD)/node_cache/final.def \
+	    --spef $(CHECK_SIGNOFF_DIR)/node_cache/parasitics/SS.spef
 
 # ----------------------------------------------------------------------------
 # Scan shift

@@ -73,6 +73,14 @@ report = "build/signoff/ray_state/report.json"
 lib    = { slow = "build/ray_state/views/ray_state_slow.lib", typical = "build/ray_state/views/ray_state_typical.lib", fast = "build/ray_state/views/ray_state_fast.lib" }
 
 # ----------------------------------------------------------------------------
+# Netlist structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "the registers are 32-bit words at word addresses, so the APB slave decodes apb_paddr[11:2] and the two byte-address bits of the port are not read"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]
@@ -89,12 +97,6 @@ scheme = "reset"
 from   = ["rst_n", "apb_preset_n"]
 modes  = ["func"]
 reason = "asynchronous reset pins, each taken through a two-flop synchronizer in its own domain and distributed as a synchronous reset"
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "apb_preset_n"]
-modes  = ["shift"]
-reason = "scan_mode holds every distributed reset inactive, and the synchronizer stages are shifted as ordinary scan flops"
 
 [[crossing]]
 scheme = "synchroniser"
