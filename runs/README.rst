@@ -48,6 +48,8 @@ r14   cache_bank   e7ad7ed   routed, GDS,       +1.7       0          +9.7     0
                              whole sign-off
 r14   ray_state    e7ad7ed   routed, GDS,       +39.6      0          +10.0    0                0         10,152 (55%)
                              whole sign-off
+r15   node_cache   b70df7f   routed, GDS        see r15    0          see r15  0 over capacity  0         see r15
+                             record
 ===== ============ ========= ================== ========== ========== ======== ================ ========= =====================
 
 Runs r01 and r02 ran the flow of commit 21a01d0 in the shared working tree,
@@ -71,4 +73,7 @@ read before a later run replaced its report, so its slacks are given as met.
 The rows of r14 come the same way from the whole sign-off runs of the
 final partition flow (``runs/r14_port_buffers_and_gate_enables.rst``),
 whose area is the design area of the routed partition with the core
-utilization in brackets.
+utilization in brackets. Run r15 took the top from synthesis to its merged
+GDS in several tries on the partitions' final views
+(``runs/r15_spine_paths_and_notch_pins.rst``), whose figures are given in
+its record.
