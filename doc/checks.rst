@@ -36,6 +36,8 @@ Script                     Holds                                            Targ
 ``flat_timing.tcl``        the hierarchy timed flat (section 5)             setup and hold slack at least 0,
                            clock arrival at every flip-flop                 skew 100 ps, insertion 595 ps
 ``check_ir_sum.py``        top's drop plus the worst partition's            at most 2.5% per rail
+``prove_rtl_changes.sh``   each RTL change after freeze against the frozen  proven equal; no other RTL file
+                           module (section 7)                               changed
 =========================  ===============================================  ==============================
 
 At the top, the pin edges are those of the plan: ``trv*`` and ``rsp*`` on the
@@ -74,15 +76,18 @@ Script                     Input                                              Re
 ``check_ir_sum.py``        reports written by hand, VDD 1.40% at the top      VDD 2.70%, FAIL, exit 1
                            and 1.30% in the bank
 ``check_ir_sum.py``        no sign-off report of the top                      FAIL (not found), exit 1
+``check_eco_budget.py``    a parasitics file that does not exist              FAIL (not found), exit 1
+``prove_rtl_changes.sh``   the arbiter with a grant limit of two read as one  response_arbiter not proven, FAIL, exit 1
+``prove_rtl_changes.sh``   the dispatcher's order register reset to 0         1 of the front end's signals not proven, FAIL
+``prove_rtl_changes.sh``   another RTL file changed after the freeze          names the file, FAIL, exit 1
 =========================  =================================================  ==============================================
 
-The ECO budget check has not yet timed a placed top, because the partitions'
-views do not exist yet. Its failure on a path that misses the budget is
-therefore still to be seen.
-
-No level has yet been routed and signed off, so the flat timing has read no
-parasitics and the IR sum no real report. The item of each supply net in the
-report's IR check is taken to carry its drop as a percentage.
+The ECO budget check failed on a path that misses its budget once: on the
+routed top of run r15, timed on placement estimates with ideal clocks, the
+output ``trv0_ready`` read -5.1 ps. The routed top is now timed on its
+sign-off parasitics with the clocks propagated, where that output has
++130.8 ps. The item of each supply net in the report's IR check is taken to
+carry its drop as a percentage.
 
 4 Scan Shift
 ============
@@ -163,3 +168,18 @@ rail, and fails above 2.5%. A report without the IR check, a check that did
 not end in pass or fail, and a rail without a figure all fail. Where a
 report gives the worst net only, that figure is taken for every rail, which
 can only overstate the sum.
+
+7 RTL Changes after Freeze
+==========================
+
+``prove_rtl_changes.sh`` takes each changed module from the frozen commit,
+renames it, and proves it equal to the present one with Yosys's equivalence
+passes (``equiv_make``, ``equiv_simple`` and ``equiv_induct`` over three
+cycles). The arbiter is compared alone. The port stages and the dispatcher
+are compared together, inside the harness ``tests/cases/rtl_changes/
+front_end.sv``, since the new registers of the one hold values that the
+other computed before. Every output of the harness is proven equal in every
+cycle, and so is the registered order of the heads to the frozen signal of
+the same name. The script also fails when any
+other RTL file differs from the frozen commit. The wiring of the new
+signals in ``node_cache.sv`` is not proven and is covered by the bench.

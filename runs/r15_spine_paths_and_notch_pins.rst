@@ -36,20 +36,21 @@ latency 8, reissue latency 4, mutants 29 of 30 and 20 of 20).
 The figures of each try are given in the table below, at SS with the
 flow's estimates up to global route and its extraction after routing, hold
 at FF. Run r15a had the arbiter and the order register, r15b the
-destination register too, r15c the slew repairs of section 3 as well, and
-r15d the repair of the last two nets.
+destination register too, r15c the slew repairs of section 3 as well, r15d
+the repair of the last two nets, and r15e the port buffers and scan order
+of section 4, which moved the placement.
 
-======================== ========= ========= ========= ========= =========
-Stage                    r12       r15a      r15b      r15c      r15d
-======================== ========= ========= ========= ========= =========
-placement (ideal)        -66.8     -12.1     +46.9     +46.9     +46.9
-tree and repair          -208.0    -74.2     +18.6     +27.5     +27.5
-global route and repair  -199.5    -75.2     +19.2     +11.9     +11.9
-extracted setup          -154.5    not run   +52.2     +42.3     see below
-extracted hold           +4.4      not run   +5.7      +12.8     see below
-slew misses              14        not run   9         2         see below
-router markers           416       137       0         0         see below
-======================== ========= ========= ========= ========= =========
+======================== ========= ========= ========= ========= ========= =========
+Stage                    r12       r15a      r15b      r15c      r15d      r15e
+======================== ========= ========= ========= ========= ========= =========
+placement (ideal)        -66.8     -12.1     +46.9     +46.9     +46.9     see text
+tree and repair          -208.0    -74.2     +18.6     +27.5     +27.5     see text
+global route and repair  -199.5    -75.2     +19.2     +11.9     +11.9     +29.6
+extracted setup          -154.5    not run   +52.2     +42.3     +41.8     +11.1
+extracted hold           +4.4      not run   +5.7      +12.8     +12.8     +11.8
+slew misses              14        not run   9         2         0         0
+router markers           416       137       0         0         0         0
+======================== ========= ========= ========= ========= ========= =========
 
 2 Notch pins
 ============
@@ -88,7 +89,30 @@ alone. Two long spine nets then still read 358 and 321 ps, routed on low
 layers through a crowded part of the spine. From r15d the finishing stage
 repairs the nets over a limit alone, every other net held.
 
-4 Partitions
+4 Sign-off of r15d
+=================
+
+The whole sign-off of r15d (stopped after its IR check, with no record)
+read setup +37.8 ps at SS and hold +13.1 ps at FF on the partitions' views,
+and no slew miss, and failed four items, each mended for r15e::
+
+    fail unread_input: 2 unread inputs not listed under [[allow]] what = "unread_input": apb_paddr[0], apb_paddr[1]
+    fail gds/cells: 2 cells differ between the GDS and the database: ray_state is not drawn as in its library, cache_bank is not drawn as in its library
+    fail port_buffers: 54 ports meet logic with no buffer or pad between: apb_paddr[10], apb_paddr[11], apb_paddr[2], apb_paddr[3], apb_paddr[4] and 49 more
+    fail reset/rst_n: apb_preset_n to u_apb_regs.u_rst_sync.meta: stage 1 of 2 (u_apb_regs.u_rst_sync.meta) must feed one flip-flop of its own clock and nothing else, and feeds scan_out[4], u_apb_regs.u_rst_sync.q
+
+The APB slave decodes word addresses, and the two byte-address bits are
+now allowed with that reason. The GDS merge had copied only the shapes of
+each partition's own cell and none of its instances, so the top's copies of
+the partitions held their routing alone; it now copies every cell with its
+instances under the partition's own names. The 79 ports that met gates get
+a buffer before the tree. The scan stitcher compared flop names against its
+excluded patterns the wrong way round and then moved the wrong flop, so the
+APB chain ended on the first stage of the APB reset synchronizer; the
+excluded flops at a chain's end now move to its start. The reset entry of
+the shift mode, which that mode's search never reaches, was dropped.
+
+5 Partitions
 ============
 
 The stage scripts were changed to take the layout tool's own options from
@@ -96,9 +120,27 @@ a hook. Both partitions were rebuilt from synthesis with them, and their
 final DEFs, netlists and tree DEFs are byte for byte those of r14, so their
 whole sign-off runs of r14 stand for this flow.
 
-5 Not checked
-=============
+6 Checks of r15e
+================
 
-The figures above are the flow's own. The whole sign-off of the top, flat
-timing across the levels, the summed IR drop and the scan shift of the
-routed top are recorded in the runs that follow.
+The project's checks on r15e gave the figures below.
+
+======================== ======================================= =========
+Check                    Figure                                  Verdict
+======================== ======================================= =========
+flat setup, func, SS     -18.5 ps, 1 endpoint (``scan_out[18]``)  FAIL
+flat setup, shift, SS    +760.2 ps                               PASS
+flat hold, func and      +10.4 ps                                PASS
+shift, FF
+flat skew, clk           62.4 ps at SS, 50.4 ps at FF            PASS
+flat insertion, clk      512.8 ps at SS                          PASS
+ECO budgets, west edge   +26.2 ps in, +130.8 ps out              PASS
+scan shift, top          25 of 25 chains                         PASS
+SLVT share               2.1%, 1.5%, 10.1%                       PASS
+======================== ======================================= =========
+
+The one flat miss runs from a register of bank 3 to the top's
+``scan_out[18]`` in the functional mode, where the scan ports take the south
+edge's 480 ps. The flow read it at +11.1 ps on the bank's timing view, and
+flat timing reads it 29.6 ps worse. The cause of that difference was not
+analysed. The whole sign-off of r15e is recorded in ``runs/signoff.csv``.
