@@ -223,7 +223,7 @@ def check_pins(design, level):
         if port["x"] is None:
             wrong.append(f"{name} unplaced")
             continue
-        prefix = "*" if "*" in wanted else ("rst_n" if name.startswith("rst_n") else name.split("_")[0])
+        prefix = "*" if "*" in wanted else ("rst_n" if name.startswith("rst_n") else re.sub(r"\d+$", "", name.split("_")[0]))
         if prefix not in wanted:
             wrong.append(f"{name} has no edge in the plan")
             continue
