@@ -24,9 +24,17 @@ set_routing_layers -signal $route_layers -clock $clock_layers
 # ----------------------------------------------------------------------------
 # Sign-off wants a buffer between a port and any logic gate, and 54 ports
 # (APB, resets, scan_en, l2fill_valid) met gates directly in r15. Those
-# ports get one, placed by the tool near their pins, ahead of the tree so
-# that repair takes in its delay. Ports on registers and buffers keep their
-# short paths for the west-edge budgets, and the clocks are left alone.
+# ports get one, placed at their pins, ahead of the tree so that repair
+# takes in its delay. Ports on registers and buffers keep their short paths
+# for the west-edge budgets, and the clocks are left alone.
+#
+# In r15e the buffers came from a plain insert_buffer on the port's net:
+# that left an output's other loads (the read-data registers' hold muxes)
+# on the port's net, and later repairs took 10 input buffers out
+# again, so 17 ports met logic at sign-off. Here the port's net keeps only
+# the port and the buffer, every other pin moves to a net of its own, and
+# the buffers are held against removal and resizing. An inverter counts as
+# logic here too (apb_prdata[18] met one directly in r15e).
 set gate_ports {}
 foreach port [concat [all_inputs] [all_outputs]] {
     if {[get_full_name $port] in {clk apb_pclk}} continue
@@ -35,18 +43,46 @@ foreach port [concat [all_inputs] [all_outputs]] {
             set cell [get_full_name [get_cells -of_objects $pin]]
             set inst [$block findInst $cell]
             if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
-            if {![regexp {^(BUF|INV|DFF|SDF)} [[$inst getMaster] getName]]} {
-                lappend gate_ports $port
+            if {![regexp {^(BUF|DFF|SDF)} [[$inst getMaster] getName]]} {
+                lappend gate_ports [get_full_name $port]
                 break
             }
         }
     }
 }
-foreach port [lsort -unique $gate_ports] {
-    insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects $port] \
-        -buffer_name port_buffer -net_name port_net
+set gate_ports [lsort -unique $gate_ports]
+set buffer_master [$db findMaster $port_buffer]
+set core [$block getCoreArea]
+set port_buffers {}
+set index 0
+foreach name $gate_ports {
+    set bterm [$block findBTerm $name]
+    set outer [$bterm getNet]
+    set inner [odb::dbNet_create $block port_net_$index]
+    set buffer [odb::dbInst_create $block $buffer_master port_buffer_$index]
+    foreach iterm [$outer getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+        [$buffer findITerm A] connect $outer
+        [$buffer findITerm Y] connect $inner
+    } else {
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm Y] connect $outer
+    }
+    # At the pin, pulled inside the core; the legalizer takes it from there.
+    set box [$bterm getBBox]
+    set x [expr {max([$core xMin], min([$core xMax] - 2000, ([$box xMin] + [$box xMax]) / 2))}]
+    set y [expr {max([$core yMin], min([$core yMax] - 2000, ([$box yMin] + [$box yMax]) / 2))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend port_buffers port_buffer_$index
+    incr index
 }
-puts "cts: [llength [lsort -unique $gate_ports]] ports buffered ahead of logic"
+global_connect
+set_dont_touch [get_cells $port_buffers]
+puts "cts: [llength $gate_ports] ports buffered ahead of logic"
 detailed_placement
 
 # ----------------------------------------------------------------------------
