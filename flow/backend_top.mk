@@ -8,7 +8,7 @@ top_views = $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views/$(p)_$(1).lib)
 node_cache_BACKEND_ENV = $(node_cache_ENV) CELL_LIBS= MACRO_LIBS= \
     SLOW_LIBS="$(CELL_LIBS_slow) $(call top_views,slow)" \
     FAST_LIBS="$(CELL_LIBS_fast) $(call top_views,fast)"
-node_cache_BACKEND_STAGE = $(node_cache_STAGE) flow/settings_backend_node_cache.tcl $(OPTIONS_HOOK) \
+node_cache_BACKEND_STAGE = $(node_cache_STAGE) flow/settings_backend_node_cache.tcl flow/margins_node_cache.tcl $(OPTIONS_HOOK) \
     $(call top_views,slow) $(call top_views,fast)
 
 # ----------------------------------------------------------------------------

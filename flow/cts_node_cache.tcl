@@ -320,6 +320,7 @@ estimate_parasitics -placement
 
 # Port budgets now refer to the register nearest the mean arrival.
 read_sdc $::env(SDC)
+source flow/margins_node_cache.tcl
 
 # ----------------------------------------------------------------------------
 # Tree as built
@@ -404,6 +405,7 @@ set_dont_touch $held
 repair_design -slew_margin $enable_slew_margin -max_wire_length $enable_wire_length $case_ports_option
 unset_dont_touch $held
 read_sdc $::env(SDC)
+source flow/margins_node_cache.tcl
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

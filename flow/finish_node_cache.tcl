@@ -14,6 +14,7 @@ set ::clock_tree_built 1
 set checkpoint 5_route
 source flow/load.tcl
 source flow/settings_backend_$level.tcl
+source flow/margins_node_cache.tcl
 source $::env(OPTIONS_HOOK)
 set reports $out_dir/reports
 

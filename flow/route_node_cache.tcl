@@ -14,6 +14,7 @@ set ::clock_tree_built 1
 set checkpoint 4_cts
 source flow/load.tcl
 source flow/settings_backend_$level.tcl
+source flow/margins_node_cache.tcl
 set reports $out_dir/reports
 
 set_routing_layers -signal $route_layers -clock $clock_layers

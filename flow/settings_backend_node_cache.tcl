@@ -42,6 +42,9 @@ set routed_setup_margin    5
 # partition for one that needs sharper edges, and its 6,800 buffers cost
 # 240 ps of setup, so the top repairs slew in the tree stage instead.
 set routed_design_repair   0
+# Extra output budget on the core scan outputs in the functional mode
+# (margins_node_cache.tcl), in ps
+set scan_out_margin        40
 
 # ----------------------------------------------------------------------------
 # Routing
