@@ -14,3 +14,14 @@
 # so that repair leaves room for the flat reading.
 set_output_delay {*}[at_mean_arrival clk] -max [expr {480 + $scan_out_margin}] \
     [get_ports -filter {name != scan_out[4]} scan_out*]
+
+# Flat timing of r16a read hold at FF from 27 core inputs (25 l2fill_data
+# bits, scan_in[3], rsp0_credit) down to -10.9 ps, where the flow read at
+# least +10.9 ps: flat, the register at the mean arrival sits 22 ps earlier
+# than on the partitions' views, and registers near the ports arrive later
+# than the mean. The core inputs' hold budget is held tighter by more than
+# that gap, so that hold repair leaves room for the flat reading.
+set_input_delay {*}[at_mean_arrival clk] -min [expr {-$input_hold_margin}] \
+    [get_ports -filter "direction == input" {trv0_* trv1_* rsp0_* rsp1_* l2req_* l2fill_*}]
+set_input_delay {*}[at_mean_arrival clk] -min [expr {-$input_hold_margin}] \
+    [get_ports -filter {name != scan_in[4]} scan_in*]

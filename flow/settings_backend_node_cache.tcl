@@ -45,6 +45,8 @@ set routed_design_repair   0
 # Extra output budget on the core scan outputs in the functional mode
 # (margins_node_cache.tcl), in ps
 set scan_out_margin        40
+# Extra hold budget on the core inputs (margins_node_cache.tcl), in ps
+set input_hold_margin      25
 
 # ----------------------------------------------------------------------------
 # Routing
