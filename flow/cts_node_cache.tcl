@@ -22,28 +22,29 @@ set_routing_layers -signal $route_layers -clock $clock_layers
 # ----------------------------------------------------------------------------
 # Port buffers
 # ----------------------------------------------------------------------------
-# Sign-off wants a buffer between a port and any logic gate, and 54 ports
-# (APB, resets, scan_en, l2fill_valid) met gates directly in r15. Those
-# ports get one, placed at their pins, ahead of the tree so that repair
-# takes in its delay. Ports on registers and buffers keep their short paths
-# for the west-edge budgets, and the clocks are left alone.
+# Sign-off wants a buffer between each port and whatever it meets: a gate,
+# a register or a partition's pin. Every port that meets anything but a
+# buffer gets one, placed at its pin, ahead of the tree so that repair
+# takes in its delay. The clocks are left to the tree, and scan_en to the
+# tree that the repair below builds for it; it is a constant in both modes.
 #
 # In r15e the buffers came from a plain insert_buffer on the port's net:
 # that left an output's other loads (the read-data registers' hold muxes)
-# on the port's net, and later repairs took 10 input buffers out
-# again, so 17 ports met logic at sign-off. Here the port's net keeps only
-# the port and the buffer, every other pin moves to a net of its own, and
-# the buffers are held against removal and resizing. An inverter counts as
-# logic here too (apb_prdata[18] met one directly in r15e).
+# on the port's net, and later repairs took 10 input buffers out again, so
+# 17 ports met logic at sign-off. In r16b the 82 ports that met gates had
+# their buffers, and 7 that met a register or a partition's pin directly
+# still failed. Here the port's net keeps only the port and the buffer,
+# every other pin moves to a net of its own, and the buffers are held
+# against removal and resizing.
 set gate_ports {}
 foreach port [concat [all_inputs] [all_outputs]] {
-    if {[get_full_name $port] in {clk apb_pclk}} continue
+    if {[get_full_name $port] in {clk apb_pclk scan_en}} continue
     foreach net [get_nets -quiet -of_objects $port] {
         foreach pin [get_pins -quiet -of_objects $net] {
             set cell [get_full_name [get_cells -of_objects $pin]]
             set inst [$block findInst $cell]
-            if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
-            if {![regexp {^(BUF|DFF|SDF)} [[$inst getMaster] getName]]} {
+            if {$inst eq "NULL"} continue
+            if {[[$inst getMaster] isBlock] || ![regexp {^BUF} [[$inst getMaster] getName]]} {
                 lappend gate_ports [get_full_name $port]
                 break
             }
@@ -82,7 +83,7 @@ foreach name $gate_ports {
 }
 global_connect
 set_dont_touch [get_cells $port_buffers]
-puts "cts: [llength $gate_ports] ports buffered ahead of logic"
+puts "cts: [llength $gate_ports] ports buffered"
 detailed_placement
 
 # ----------------------------------------------------------------------------
