@@ -86,7 +86,7 @@ The ECO budget check failed on a path that misses its budget once: on the
 routed top of run r15, timed on placement estimates with ideal clocks, the
 output ``trv0_ready`` read -5.1 ps. The routed top is now timed on its
 sign-off parasitics with the clocks propagated, where that output has
-+130.8 ps. The item of each supply net in the report's IR check is taken to
++111.0 ps in run r16c. The item of each supply net in the report's IR check is taken to
 carry its drop as a percentage.
 
 4 Scan Shift

@@ -50,9 +50,15 @@ r14   ray_state    e7ad7ed   routed, GDS,       +39.6      0          +10.0    0
                              whole sign-off
 r15   node_cache   b70df7f   routed, GDS        see r15    0          see r15  0 over capacity  0         see r15
                              record
+r16   cache_bank   f0f5ff5   routed, GDS,       +1.7       0          +9.7     0                0         10,899 (56%)
+                             whole sign-off
+r16   ray_state    f0f5ff5   routed, GDS,       +39.6      0          +10.0    0                0         10,152 (55%)
+                             whole sign-off
+r16   node_cache   f0f5ff5   routed, GDS,       +42.7      0          +12.1    0 over capacity  0         see r16
+                             whole sign-off                                                               record
 ===== ============ ========= ================== ========== ========== ======== ================ ========= =====================
 
-Runs r01 and r02 ran the flow of commit 21a01d0 in the shared working tree,
+Runs r01 and r02 ran the flow of commit 21a01d0 in the main working tree,
 whose RTL then held edits that were not yet committed. Runs r03 to r06 ran
 the top's scripts as they were being written, which commit 7b559b8 holds
 with their fixes, on partitions placed from the same working tree. Run r07 ran all three levels
@@ -61,7 +67,7 @@ r09 from one of commit 8dcb83d with the ``ray_state`` outline of 336ca96,
 r10 from one of commit ebead3c, and r11 from one of commit d07971e with the
 partition positions of 6725bac, each with the outlines of
 ``doc/floorplan.rst``, section 1, as they stood. Run r12 took the top from
-placement to its merged GDS in the shared working tree on the partitions'
+placement to its merged GDS in the main working tree on the partitions'
 views of their final databases, and its figures are at extraction: setup
 at SS, hold at FF, and the router's markers after detailed routing.
 
@@ -77,3 +83,9 @@ utilization in brackets. Run r15 took the top from synthesis to its merged
 GDS in several tries on the partitions' final views
 (``runs/r15_spine_paths_and_notch_pins.rst``), whose figures are given in
 its record.
+
+The rows of r16 are the rebuilt r16c of ``runs/r16_port_buffers_and_flat_margins.rst``:
+all three levels built from synthesis in an empty build folder at commit
+f0f5ff5, with the whole sign-off's worst setup and hold slack of each level.
+The partitions' figures equal those of their r14 and r15 runs. The top's
+run failed its IR check alone, and its DRC column is the router's markers.

@@ -90,7 +90,7 @@ layers through a crowded part of the spine. From r15d the finishing stage
 repairs the nets over a limit alone, every other net held.
 
 4 Sign-off of r15d
-=================
+==================
 
 The whole sign-off of r15d (stopped after its IR check, with no record)
 read setup +37.8 ps at SS and hold +13.1 ps at FF on the partitions' views,
@@ -143,4 +143,5 @@ The one flat miss runs from a register of bank 3 to the top's
 ``scan_out[18]`` in the functional mode, where the scan ports take the south
 edge's 480 ps. The flow read it at +11.1 ps on the bank's timing view, and
 flat timing reads it 29.6 ps worse. The cause of that difference was not
-analysed. The whole sign-off of r15e is recorded in ``runs/signoff.csv``.
+analysed. The whole sign-off of r15e ended before its last checks, so
+``runs/signoff.csv`` holds no run of the top from it.

@@ -14,6 +14,22 @@ cache_bank,setup_slack_ns,0.001724
 cache_bank,synth_cells,25617
 cache_bank,timed_endpoints,32140
 cache_bank,wire_length_um,275524
+node_cache,bench_fetch_rate,1.756
+node_cache,bench_hit_latency,8
+node_cache,bench_reissue_latency,4
+node_cache,cell_area_um2,7443.22
+node_cache,core_area_um2,182008
+node_cache,die_area_um2,341915
+node_cache,excepted_endpoints,204
+node_cache,exceptions,16
+node_cache,hold_slack_ns,0.01211
+node_cache,max_delays_ns,1.067
+node_cache,period_ns,1.067
+node_cache,power_mw,268.764
+node_cache,setup_slack_ns,0.042738
+node_cache,synth_cells,21479
+node_cache,timed_endpoints,41652
+node_cache,wire_length_um,2.35895e+06
 ray_state,bench_fetch_rate,1.756
 ray_state,bench_hit_latency,8
 ray_state,bench_reissue_latency,4
