@@ -55,10 +55,13 @@ set strap_layers  {M5 M6}
 set strap_width   {0.120 0.288}
 set strap_spacing {0.072 0.096}
 set strap_pitch   {5.400 5.400}
+# A partition's current enters the top through its M6 supply straps, which
+# are 0.288 um wide (1.3 ohm/um) and meet the top only under M7. M7 at a
+# 4 um pitch brings every point of those straps within 2 um of a via.
 set mesh_layers   {M7 M8 M9}
 set mesh_width    {0.544 2.000 2.000}
 set mesh_spacing  {0.256 2.000 2.000}
-set mesh_pitch    {8.000 8.000 8.000}
+set mesh_pitch    {4.000 8.000 8.000}
 
 # ----------------------------------------------------------------------------
 # Placement
