@@ -56,6 +56,8 @@ r16   ray_state    f0f5ff5   routed, GDS,       +39.6      0          +10.0    0
                              whole sign-off
 r16   node_cache   f0f5ff5   routed, GDS,       +42.7      0          +12.1    0 over capacity  0         see r16
                              whole sign-off                                                               record
+r17   node_cache   6f49038   routed, GDS        +37.5      0          +9.6     0 over capacity  0         see r17
+                                                                                                          record
 ===== ============ ========= ================== ========== ========== ======== ================ ========= =====================
 
 Runs r01 and r02 ran the flow of commit 21a01d0 in the main working tree,
@@ -89,3 +91,8 @@ all three levels built from synthesis in an empty build folder at commit
 f0f5ff5, with the whole sign-off's worst setup and hold slack of each level.
 The partitions' figures equal those of their r14 and r15 runs. The top's
 run failed its IR check alone, and its DRC column is the router's markers.
+
+Run r17 (``runs/r17_m7_pitch_over_the_top.rst``) took the top from its
+floorplan to its merged GDS again with the M7 straps at half their pitch,
+on the partitions of r16, at commit 6f49038. Its slacks are those of the
+sign-off command's slack check run alone.
