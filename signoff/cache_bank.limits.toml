@@ -27,3 +27,8 @@ uncertainty_ns = [0.008, 0.032]
 
 [power]
 macro_mw = { fakeram_256x128 = 6.0, fakeram_32x46 = 2.0 }
+
+# Outline at RTL freeze: 176.472 x 112.860 um die at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 19917

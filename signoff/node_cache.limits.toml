@@ -71,3 +71,9 @@ max = 8
 [[goal]]
 figure = "bench_reissue_latency"
 max = 5
+
+# Outline at RTL freeze: 739.692 x 462.240 um at 1.6:1 without its north-east
+# quarter (256,436 um2); the figure is the outline's bounding box
+[[goal]]
+figure = "die_area_um2"
+max = 341916
