@@ -1,0 +1,34 @@
+# ============================================================================
+# eco.mk : fill pin ECO on a routed base
+# ============================================================================
+
+ECO_BASE ?= $(BUILD)
+ECO_OUT  ?= $(BUILD)/eco
+ECO_SDC  := eco/node_cache_func.sdc
+
+# $(1) corner
+eco_libs = $(CELL_LIBS_$(1)) $(foreach p,$(PARTITIONS),$(ECO_BASE)/$(p)/views/$(p)_$(1).lib)
+
+# ----------------------------------------------------------------------------
+# Trial at global route
+# ----------------------------------------------------------------------------
+eco-trial: $(ECO_BASE)/node_cache/6_final.odb eco/trial.tcl $(ECO_SDC)
+	@mkdir -p $(ECO_OUT)/logs $(ECO_OUT)/reports
+	ECO_BASE=$(ECO_BASE) ECO_OUT=$(ECO_OUT) ECO_SDC=$(ECO_SDC) \
+	    SLOW_LIBS="$(call eco_libs,slow)" FAST_LIBS="$(call eco_libs,fast)" \
+	    $(PNR_RUN) -log $(ECO_OUT)/logs/trial.log eco/trial.tcl > /dev/null 2>&1 \
+	    || { tail -30 $(ECO_OUT)/logs/trial.log; false; }
+	$(PNR_CHECK) $(ECO_OUT)/logs/trial.log
+	@cat $(ECO_OUT)/reports/trial_summary.txt
+
+
+# Window, junction and stem, with the fill buffers highlighted
+ECO_PICTURE_AREA ?= 330 60 372 252
+
+eco-trial-picture: $(ECO_OUT)/trial.def
+	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(foreach p,$(PARTITIONS),$(ECO_BASE)/$(p)/views/$(p).lef)" \
+	    PICTURE_DEF=$< PICTURE_CELLS=$(ECO_OUT)/reports/fill_buffers.txt PICTURE_AREA="$(ECO_PICTURE_AREA)" \
+	    PICTURE_RESOLUTION=0.08 PICTURE_PNG=$(ECO_OUT)/reports/window.png \
+	    QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash eco/picture.tcl > $(ECO_OUT)/logs/picture.log 2>&1
+
+.PHONY: eco-trial eco-trial-picture
