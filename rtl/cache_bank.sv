@@ -474,9 +474,11 @@ module cache_bank
 
   // tag macro ports
   // An allocation or spill leaves its tag write in a register, which is
-  // written into the macro in the next cycle without a lookup.
+  // written into the macro in the next cycle without a lookup. The macros'
+  // read port returns the old word of a written address, so the write also
+  // waits while a lookup stands in stage 1 on its tag read.
   wire tag_update = s1_advance && tag_write;
-  wire tag_drain  = tag_held && !issue && !sweep_active;
+  wire tag_drain  = tag_held && !issue && !sweep_active && (!s1_valid || s1_go);
 
   always_ff @(posedge clk) begin
     if (!rst_n_int) begin
