@@ -6,7 +6,7 @@
 # Floorplan
 # ----------------------------------------------------------------------------
 set site          asap7sc7p5t
-set die_width     167.778
+set die_width     157.464
 set die_height    112.860
 set core_margin   1.080
 set macro_halo    1.000

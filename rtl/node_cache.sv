@@ -74,7 +74,7 @@ module node_cache
 );
 
   // Must match the default of the ray-state partition
-  localparam int MSHR_ENTRIES = 32;
+  localparam int MSHR_ENTRIES = 24;
 
   // ==========================================================================
   // Resets and start-up

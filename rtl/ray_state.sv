@@ -5,7 +5,7 @@
 module ray_state
   import node_cache_pkg::*;
 #(
-  parameter int MSHR_ENTRIES = 32
+  parameter int MSHR_ENTRIES = 24
 ) (
   input  logic                clk,
   input  logic                rst_n,

@@ -14,7 +14,7 @@ package node_cache_tb_pkg;
   localparam int STACK_LIMIT   = STACK_DEPTH + 4 * SPILL_SECTORS;
   localparam int RSP_CREDITS   = 16;
   localparam int L2_CREDITS    = 8;
-  localparam int MSHR_ENTRIES  = 32;
+  localparam int MSHR_ENTRIES  = 24;
   localparam int HIT_BOUND     = 8;
   localparam int REISSUE_BOUND = 5;
 
