@@ -29,19 +29,19 @@ The derivation is given in the table below.
 ============================== ============ ============
 Item                           cache_bank   ray_state
 ============================== ============ ============
-synthesized at commit          ebead3c      8dcb83d
-synthesized cells              25,625       38,030
-flip-flops                     7,120        9,170
-cell area (um2)                3,831.0      5,535.1
-scan flops, extra area (um2)   519.0        668.5
+synthesized at commit          ebead3c      55b7b40
+synthesized cells              25,625       34,069
+flip-flops                     7,120        8,490
+cell area (um2)                3,831.0      4,995.3
+scan flops, extra area (um2)   519.0        619.8
 taps and end caps (um2)        83.0         68.0
 macro area (um2)               5,890.4      3,170.2
-area in the core (um2)         10,323       9,442
+area in the core (um2)         10,323       8,853
 utilization at the floorplan   53.5%        51.5%
-core area (um2)                19,296.3     18,333.9
-core W x H (um)                174.312 x    165.618 x
+core area (um2)                19,296.3     17,192.2
+core W x H (um)                174.312 x    155.304 x
                                110.700      110.700
-die W x H (um)                 176.472 x    167.778 x
+die W x H (um)                 176.472 x    157.464 x
                                112.860      112.860
 ============================== ============ ============
 
@@ -56,8 +56,11 @@ of 17,843 um2 (172.044 x 107.190 um die). The bank grew by 15% with its
 three-entry response FIFO and stack queue, which would have put it at 57%,
 so the outlines were derived again from the synthesis of commit 7b559b8.
 ``ray_state`` grew again at commit 8dcb83d, by 980 flops of miss queues,
-and the bank at ebead3c, and both were derived once more. They are derived
-again, the same way, at RTL freeze.
+and the bank at ebead3c, and both were derived once more. ``ray_state`` was
+derived again at commit 55b7b40, which sets ``MSHR_ENTRIES`` to 24 (34,069
+cells against 38,030), and its die narrowed from 167.778 to 157.464 um. It
+stays against the stem, so the area west of it grows, and the top's die is
+unchanged.
 
 2 Die
 =====
@@ -222,10 +225,14 @@ of their instance names, so the script holds no instance list.
 
 The three macros stand against the south edge, away from the port edge on
 the north. The two stack macros are a mirrored pair around the stack unit's
-channel (20 um), turned so that their read data (the spill sector) lies at
+channel (22 um), turned so that their read data (the spill sector) lies at
 their north end, towards the ports. The ray record macro stands in the
 south-east corner with its pins facing west, into the MSHR file and the
-wait list, which take the rest of the core.
+wait list, which take the rest of the core. On the narrower outline of
+commit 55b7b40 the channel's mouth, at the north-east corner of the second
+stack macro, was two tracks short at global route after repair with a
+20 um channel (and three with the placement density lowered from 0.62 to
+0.58), and routed clean at 22 um.
 
 =============================== ================= ============= ==========
 Instance                        Master            Orientation   Pins face

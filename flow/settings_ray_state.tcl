@@ -10,7 +10,7 @@ set die_width     157.464
 set die_height    112.860
 set core_margin   1.080
 set macro_halo    1.000
-set stack_channel 20.000
+set stack_channel 22.000
 set tap_cell      TAPCELL_ASAP7_75t_R
 set tap_distance  25
 set route_layers  M2-M6
