@@ -36,8 +36,9 @@ Script                     Holds                                            Targ
 ``flat_timing.tcl``        the hierarchy timed flat (section 5)             setup and hold slack at least 0,
                            clock arrival at every flip-flop                 skew 100 ps, insertion 595 ps
 ``check_ir_sum.py``        top's drop plus the worst partition's            at most 2.5% per rail
-``prove_rtl_changes.sh``   each RTL change after freeze against the frozen  proven equal; no other RTL file
-                           module (section 7)                               changed
+``prove_rtl_changes.sh``   each RTL change after freeze against the frozen  proven equal, or exactly the
+                           module (section 7)                               recorded lines; no other RTL
+                                                                            file changed
 =========================  ===============================================  ==============================
 
 At the top, the pin edges are those of the plan: ``trv*`` and ``rsp*`` on the
@@ -80,6 +81,9 @@ Script                     Input                                              Re
 ``prove_rtl_changes.sh``   the arbiter with a grant limit of two read as one  response_arbiter not proven, FAIL, exit 1
 ``prove_rtl_changes.sh``   the dispatcher's order register reset to 0         1 of the front end's signals not proven, FAIL
 ``prove_rtl_changes.sh``   another RTL file changed after the freeze          names the file, FAIL, exit 1
+``prove_rtl_changes.sh``   ``MSHR_ENTRIES`` of ``ray_state`` set to 28        other lines than the recorded ones, FAIL,
+                                                                              exit 1
+``prove_rtl_changes.sh``   the recorded change of ``cache_bank.sv`` removed   no recorded change, FAIL, exit 1
 =========================  =================================================  ==============================================
 
 The ECO budget check failed on a path that misses its budget once: on the
@@ -180,6 +184,13 @@ are compared together, inside the harness ``tests/cases/rtl_changes/
 front_end.sv``, since the new registers of the one hold values that the
 other computed before. Every output of the harness is proven equal in every
 cycle, and so is the registered order of the heads to the frozen signal of
-the same name. The script also fails when any
-other RTL file differs from the frozen commit. The wiring of the new
-signals in ``node_cache.sv`` is not proven and is covered by the bench.
+the same name.
+
+Three files change behaviour or wiring on purpose and are not proven equal:
+``cache_bank.sv`` (the held tag write), ``ray_state.sv`` and
+``node_cache.sv`` (``MSHR_ENTRIES``, and in the top the wiring of the next
+heads). Each must differ from the frozen file by exactly the changed lines
+recorded in ``tests/cases/rtl_changes``, which ``git diff -U0`` against the
+frozen commit wrote, so that no other edit can enter them unseen. Their
+function is left to the bench, which runs in full on the changed RTL. The
+script also fails when any other RTL file differs from the frozen commit.

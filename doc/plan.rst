@@ -18,23 +18,28 @@ and registers is specified in the Node Cache Interface document.
 
 The design has three levels. The top is flat logic with two hardened partition
 designs below it, and the four banks are instances of one design with no
-parameter override. The levels are listed in the table below.
+parameter override. The levels are listed in the table below, with the
+cells of each level as synthesized at commit 55b7b40.
 
 =============== ============= ================================ ============ ===========================================
-Level           Module        Instances                        Cells (plan) Macros per instance
+Level           Module        Instances                        Cells        Macros per instance
 =============== ============= ================================ ============ ===========================================
-top             node_cache    1                                12,000 own   none
-bank partition  cache_bank    4 (u_bank0 to u_bank3)           20,000       4 fakeram_32x46 (tags), 4 fakeram_256x128 (data)
-ray-state       ray_state     1 (u_ray_state)                  22,000       2 fakeram_256x128 (stacks), 1 fakeram7_128x64 (ray records)
+top             node_cache    1                                21,103 own   none
+bank partition  cache_bank    4 (u_bank0 to u_bank3)           25,919       4 fakeram_32x46 (tags), 4 fakeram_256x128 (data)
+ray-state       ray_state     1 (u_ray_state)                  34,069       2 fakeram_256x128 (stacks), 1 fakeram7_128x64 (ray records)
 =============== ============= ================================ ============ ===========================================
+
+The design holds 158,848 synthesized cells in all. The first estimates of
+12,000, 20,000 and 22,000 cells (about 114,000 in all) are replaced by
+these counts, which lie 39% above them.
 
 All 35 macros are single-port ASAP7 fake RAMs without a write mask, so every
 write is a whole word. Each is reached only through its wrapper
 (``sram_32x46``, ``sram_256x128``, ``sram_128x64``), and the project supplies
 its own simulation model of each. The bank index is an input (``bank_id``) tied
 by the top. The number of MSHRs is the parameter ``MSHR_ENTRIES`` of
-``ray_state`` (32 planned, 24 to 48 accepted). It is set after the first
-synthesis to bring the ray-state level nearest its planned size.
+``ray_state`` (24 to 48 accepted). It is 24, the accepted value nearest the
+size estimate (section 16.1).
 
 The constants shared by all levels are kept in the package ``node_cache_pkg``
 and are listed in the table below.
@@ -43,7 +48,7 @@ and are listed in the table below.
 Name             Value          Meaning
 ================ ============== ====================================================
 RAYS             128            rays in flight, 7-bit ray ID
-MSHR_ENTRIES     32 (24 to 48)  MSHRs, 6-bit MSHR ID
+MSHR_ENTRIES     24 (24 to 48)  MSHRs, 6-bit MSHR ID
 STACK_DEPTH      8              on-chip stack entries per ray
 SPILL_SECTORS    16             spilled sectors per ray
 RSP_CREDITS      16             initial credits of each response port
@@ -834,14 +839,15 @@ The RTL is frozen at commit ``645ca2e``. Every bench run, coverage and the
 mutant check pass on it, and the partitions' layouts are built from it. Later
 RTL changes need a reason from a report, a review or a failing test. The
 outlines that follow from the specification's utilization and the synthesis
-of the frozen RTL are given in the table below, with their derivation in the
-Node Cache Floorplan, sections 1 and 2.
+of the RTL (for ``ray_state`` with ``MSHR_ENTRIES`` at 24, section 16.1) are
+given in the table below, with their derivation in the Node Cache Floorplan,
+sections 1 and 2.
 
 ============ ======================= ============ ==================
 Level        Die W x H (um)          Die (um2)    Utilization target
 ============ ======================= ============ ==================
 cache_bank   176.472 x 112.860       19,916.6     54%
-ray_state    167.778 x 112.860       18,935.4     52%
+ray_state    157.464 x 112.860       17,771.4     52%
 node_cache   739.692 x 462.240, L    256,436      not set
 ============ ======================= ============ ==================
 
@@ -875,4 +881,22 @@ Module                            Change                                        
                                   comparison's and decode's values in every        order register alone left the path 74 ps
                                   cycle.                                           short after the tree (run r15).
 ``node_cache``                    Wiring of the next heads to the dispatcher       as above
+``cache_bank``                    A held tag write also waits while a lookup       At 24 and at 40 MSHRs the ``workload`` run
+                                  stands in stage 1, because the tag macro's       returned another line's node, with the same
+                                  read port returns the old word of the address    set and a different tag. The lookup had
+                                  it writes.                                       read its tags, waited in stage 1 for the
+                                                                                   data macros, and then compared the word
+                                                                                   that the drained write of another set left
+                                                                                   on the read port (Node Cache Runs, r19).
+``ray_state``, ``node_cache``     ``MSHR_ENTRIES`` from 32 to 24                   Synthesized at the freeze, the levels held
+                                                                                   161,974 cells against the estimate of
+                                                                                   about 114,000. The requirements let
+                                                                                   ``MSHR_ENTRIES`` set the size within 24 to
+                                                                                   48, and 24 is the nearest value. Every bench
+                                                                                   run meets its target at 24 (Node Cache
+                                                                                   Runs, r19).
 ================================= ================================================ ===========================================
+
+The bank change and ``MSHR_ENTRIES`` alter behaviour, so they are not proven
+equal to the frozen modules. Each changed file must differ from the frozen
+one by exactly the lines recorded for it (``tests/cases/rtl_changes``).

@@ -8,10 +8,13 @@ frozen=${FROZEN:-645ca2e}
 work=${1:-build/checks/rtl_changes}
 cases=tests/cases/rtl_changes
 
-# Files that may differ from the frozen commit. Each changed module is
-# proven equal to its frozen self below, and node_cache.sv only wires the
-# new signals between them.
-changed=(rtl/nc_rsp_arbiter.sv rtl/nc_port_in.sv rtl/nc_dispatch.sv rtl/node_cache.sv)
+# Files that may differ from the frozen commit. The first group is proven
+# equal to its frozen self below. The second changes behaviour on purpose,
+# so each must differ from the frozen file by exactly the lines recorded
+# for it in the cases folder.
+proven=(rtl/nc_rsp_arbiter.sv rtl/nc_port_in.sv rtl/nc_dispatch.sv)
+recorded=(rtl/cache_bank.sv rtl/node_cache.sv rtl/ray_state.sv)
+changed=("${proven[@]}" "${recorded[@]}")
 
 command -v yosys > /dev/null || { echo "prove_rtl_changes: FAIL, yosys not found"; exit 1; }
 git cat-file -e "$frozen^{commit}" 2> /dev/null \
@@ -28,6 +31,25 @@ while read -r path; do
         *) echo "prove_rtl_changes: FAIL, $path differs from $frozen without a proof"; status=1 ;;
     esac
 done < <(git diff --name-only "$frozen" -- rtl/)
+
+# Recorded changes
+# Only the changed lines are compared, so that line numbers may move.
+changed_lines() {
+    grep -E '^[-+]' | grep -vE '^(\+\+\+|---) '
+}
+
+for path in "${recorded[@]}"; do
+    record="$cases/$(basename "$path" .sv).diff"
+    if [ ! -f "$record" ]; then
+        echo "prove_rtl_changes: FAIL, no recorded change $record for $path"
+        status=1
+    elif ! cmp -s <(git diff -U0 "$frozen" -- "$path" | changed_lines) <(changed_lines < "$record"); then
+        echo "prove_rtl_changes: FAIL, $path differs from $frozen by other lines than $record"
+        status=1
+    else
+        echo "prove_rtl_changes: $path differs from $frozen by the $(changed_lines < "$record" | wc -l) lines of $record"
+    fi
+done
 
 # Frozen copies, renamed
 for module in nc_rsp_arbiter nc_port_in nc_dispatch; do
