@@ -9,18 +9,25 @@ ECO_SDC  := eco/node_cache_func.sdc
 # $(1) corner
 eco_libs = $(CELL_LIBS_$(1)) $(foreach p,$(PARTITIONS),$(ECO_BASE)/$(p)/views/$(p)_$(1).lib)
 
+ECO_ENV = LEVEL=node_cache OUT_DIR=$(ECO_BASE)/node_cache SDC=$(ECO_SDC) CELL_LIBS= MACRO_LIBS= \
+    SLOW_LIBS="$(call eco_libs,slow)" FAST_LIBS="$(call eco_libs,fast)" ECO_OUT=$(ECO_OUT)
+ECO_SCRIPTS = eco/fill_window.tcl eco/fill_move.tcl $(ECO_SDC) flow/load.tcl flow/procs.tcl \
+    flow/settings_node_cache.tcl flow/settings_backend_node_cache.tcl
+
+# $(1) script, $(2) log name
+define eco_stage
+	@mkdir -p $(ECO_OUT)/logs $(ECO_OUT)/reports $(ECO_OUT)/node_cache
+	$(ECO_ENV) $(PNR_RUN) -log $(ECO_OUT)/logs/$(2).log $(1) > /dev/null 2>&1 \
+	    || { tail -30 $(ECO_OUT)/logs/$(2).log; false; }
+	$(PNR_CHECK) $(ECO_OUT)/logs/$(2).log
+endef
+
 # ----------------------------------------------------------------------------
 # Trial at global route
 # ----------------------------------------------------------------------------
-eco-trial: $(ECO_BASE)/node_cache/6_final.odb eco/trial.tcl $(ECO_SDC)
-	@mkdir -p $(ECO_OUT)/logs $(ECO_OUT)/reports
-	ECO_BASE=$(ECO_BASE) ECO_OUT=$(ECO_OUT) ECO_SDC=$(ECO_SDC) \
-	    SLOW_LIBS="$(call eco_libs,slow)" FAST_LIBS="$(call eco_libs,fast)" \
-	    $(PNR_RUN) -log $(ECO_OUT)/logs/trial.log eco/trial.tcl > /dev/null 2>&1 \
-	    || { tail -30 $(ECO_OUT)/logs/trial.log; false; }
-	$(PNR_CHECK) $(ECO_OUT)/logs/trial.log
+eco-trial: $(ECO_BASE)/node_cache/6_final.odb eco/trial.tcl $(ECO_SCRIPTS)
+	$(call eco_stage,eco/trial.tcl,trial)
 	@cat $(ECO_OUT)/reports/trial_summary.txt
-
 
 # Window, junction and stem, with the fill buffers highlighted
 ECO_PICTURE_AREA ?= 330 60 372 252

@@ -2,18 +2,6 @@
 # trial.tcl : fill pin move on a copy of the routed top
 # ============================================================================
 
-set base    $::env(ECO_BASE)
-set out_dir $::env(ECO_OUT)
-set reports $out_dir/reports
-file mkdir $reports
-
-source flow/procs.tcl
-source flow/settings_node_cache.tcl
-source flow/settings_backend_node_cache.tcl
-
-# ----------------------------------------------------------------------------
-# Views, database and constraints
-# ----------------------------------------------------------------------------
 define_corners slow fast
 foreach lib $::env(SLOW_LIBS) {
     read_liberty -corner slow $lib
@@ -21,22 +9,21 @@ foreach lib $::env(SLOW_LIBS) {
 foreach lib $::env(FAST_LIBS) {
     read_liberty -corner fast $lib
 }
-read_db $base/node_cache/6_final.odb
-set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
 
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
-source $::env(PARASITICS_HOOK)
+set ::clock_tree_built 1
+set checkpoint 6_final
+source flow/load.tcl
+source flow/settings_backend_$level.tcl
+
+set trial_dir $::env(ECO_OUT)
+set reports $trial_dir/reports
+file mkdir $reports
+set summary [open $reports/trial_summary.txt w]
 
 set_routing_layers -signal $route_layers -clock $clock_layers
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}]
-
-set block [ord::get_db_block]
-set summary [open $reports/trial_summary.txt w]
 
 proc note {text} {
     puts "trial: $text"
@@ -178,26 +165,11 @@ proc count_overflow {report region} {
 # ----------------------------------------------------------------------------
 # Fill cells would stand in the way of moved and new buffers.
 remove_fillers
-
-# Instances of the base, without physical-only cells
-set physical_only {^(FILLER|TAPCELL|DECAP|ENDCAP)}
-set base_places {}
-set base_held {}
-set clock_cells {}
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[regexp $physical_only $master]} continue
-    dict set base_places [$inst getName] [list $master {*}[$inst getLocation] [$inst getOrient]]
-    if {[$inst isDoNotTouch]} {
-        lappend base_held $inst
-    }
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-            dict set clock_cells [$inst getName] 1
-        }
-    }
-}
+source eco/fill_window.tcl
 note "base: [dict size $base_places] instances without physical-only cells"
+note "window: x [microns $edge_x] um, y [microns $corner_y] to [microns $window_top] um\
+    ([format %.2f [microns [expr {$window_top - $corner_y}]]] um)"
+note "pins: [llength $fill_ports] fill ports, [llength $slots] slots on every second track"
 
 # The global router skips nets that have wires and counts no track that
 # they take, so every signal wire of the copy goes, and the whole top is
@@ -213,35 +185,6 @@ note "base: wires of $destroyed nets taken off the copy"
 global_route -congestion_report_file $reports/congestion_base.rpt -allow_congestion -verbose
 estimate_parasitics -global_routing
 report_port_slacks base
-
-# ----------------------------------------------------------------------------
-# Window on the notch's east-facing edge
-# ----------------------------------------------------------------------------
-# The die outline's inner vertical edge faces the notch, and the window on
-# it runs from the inner corner up to the halo of the partition above.
-set outline [[$block getDieAreaPolygon] getPoints]
-set die [$block getDieArea]
-set edge_x ""
-foreach point $outline {
-    lassign $point x y
-    if {$x != [$die xMin] && $x != [$die xMax] && $y != [$die yMin] && $y != [$die yMax]} {
-        set edge_x $x
-        set corner_y $y
-    }
-}
-if {$edge_x eq ""} {
-    error "trial: the die outline has no inner corner"
-}
-set window_top [$die yMax]
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    if {[$box yMin] >= $corner_y && [$box xMax] >= $edge_x - [dbu $channel]} {
-        set window_top [expr {min($window_top, [$box yMin] - [dbu $macro_halo])}]
-    }
-}
-note "window: x [microns $edge_x] um, y [microns $corner_y] to [microns $window_top] um\
-    ([format %.2f [microns [expr {$window_top - $corner_y}]]] um)"
 
 # Regions whose routing is judged: the window's corner of the spine, the
 # junction between the partitions and the stem below it
@@ -263,229 +206,13 @@ foreach {name region} $regions {
 }
 
 # ----------------------------------------------------------------------------
-# Pin slots
-# ----------------------------------------------------------------------------
-# Pins lie on every second track of M4 and M6, the edge's horizontal
-# layers, clear of the M6 supply straps that reach the edge. They end two
-# M5 pitches short of the edge, as the notch pins do, because the router
-# takes the notch for a wide obstruction.
-set pin_length 0.192
-set clearance [dbu $notch_pin_inset]
-set pin_end [expr {$edge_x - $clearance}]
-set pin_x [microns [expr {$pin_end - [dbu $pin_length] / 2}]]
-set slots {}
-foreach layer_name $west_layers {
-    set layer [[ord::get_db_tech] findLayer $layer_name]
-    set half_width [expr {[$layer getWidth] / 2}]
-    set straps {}
-    foreach net_name {VDD VSS} {
-        foreach swire [[$block findNet $net_name] getSWires] {
-            foreach box [$swire getWires] {
-                if {[$box isVia] || [$box getTechLayer] ne $layer} continue
-                if {[$box xMax] < $edge_x - [dbu 5] || [$box xMin] > $edge_x} continue
-                lappend straps [list [$box yMin] [$box yMax]]
-            }
-        }
-    }
-    set taken 0
-    foreach y [[$block findTrackGrid $layer] getGridY] {
-        if {$y - $half_width - $clearance < $corner_y || $y + $half_width + $clearance > $window_top} continue
-        if {[incr taken] % 2 == 0} continue
-        set clear 1
-        foreach strap $straps {
-            lassign $strap low high
-            if {$y + $half_width + $clearance > $low && $y - $half_width - $clearance < $high} {
-                set clear 0
-            }
-        }
-        if {$clear} {
-            lappend slots [list $y $layer_name [microns [$layer getWidth]]]
-        }
-    }
-}
-set slots [lsort -integer -index 0 $slots]
-
-# Fill ports in bus order from the inner corner up
-set fill_ports [lsort -dictionary [lmap bterm [$block getBTerms] {
-    expr {[string match l2fill_* [$bterm getName]] ? [$bterm getName] : [continue]}
-}]]
-if {[llength $slots] < [llength $fill_ports]} {
-    error "trial: [llength $slots] pin slots for [llength $fill_ports] fill ports"
-}
-
-# Spare slots are left out evenly along the window.
-set step [expr {double([llength $slots]) / [llength $fill_ports]}]
-set chosen {}
-for {set index 0} {$index < [llength $fill_ports]} {incr index} {
-    lappend chosen [lindex $slots [expr {int($index * $step)}]]
-}
-note "pins: [llength $fill_ports] fill ports, [llength $slots] slots on every second track"
-
-# ----------------------------------------------------------------------------
-# Fill chains
-# ----------------------------------------------------------------------------
-# Each input runs through a chain of single-load buffers (port buffer and
-# hold buffers) to the fill input register or the gate that it meets. The
-# ready output is driven by one buffer beside its register.
-set chains {}
-foreach name $fill_ports {
-    set bterm [$block findBTerm $name]
-    set net [$bterm getNet]
-    set chain {}
-    set nets [list $net]
-    if {[$bterm getIoType] eq "INPUT"} {
-        while {1} {
-            set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-            set inst [[lindex $loads 0] getInst]
-            if {[llength $loads] != 1 || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} break
-            lappend chain $inst
-            set net [[$inst findITerm Y] getNet]
-            lappend nets $net
-        }
-        set ends [lmap iterm $loads {$iterm getInst}]
-    } else {
-        set ends [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}]
-    }
-    set end_x 0
-    set end_y 0
-    foreach inst $ends {
-        set box [$inst getBBox]
-        incr end_x [expr {([$box xMin] + [$box xMax]) / 2 / [llength $ends]}]
-        incr end_y [expr {([$box yMin] + [$box yMax]) / 2 / [llength $ends]}]
-    }
-    dict set chains $name [dict create chain $chain nets $nets end [list $end_x $end_y]]
-}
-
-# Point at a distance along an L from start to end, across first
-proc along_path {start end distance} {
-    lassign $start x0 y0
-    lassign $end x1 y1
-    set across [expr {abs($x1 - $x0)}]
-    if {$distance <= $across} {
-        return [list [expr {$x0 + ($x1 > $x0 ? $distance : -$distance)}] $y0]
-    }
-    set down [expr {$distance - $across}]
-    list $x1 [expr {$y0 + ($y1 > $y0 ? $down : -$down)}]
-}
-
-# Legalizes moved, resized and new cells, every other cell being locked
-proc legalize_changed {} {
-    set locked {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[$inst getPlacementStatus] ne "PLACED"} continue
-        set name [$inst getName]
-        if {![dict exists $::base_places $name]} continue
-        lassign [dict get $::base_places $name] master x y
-        if {[[$inst getMaster] getName] ne $master || [$inst getLocation] ne [list $x $y]} continue
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    check_placement -verbose
-}
-
-# ----------------------------------------------------------------------------
-# Pin move
+# Pin move and repeaters
 # ----------------------------------------------------------------------------
 global_route -start_incremental
-
-set new_pins {}
-foreach name $fill_ports slot $chosen {
-    lassign $slot y layer_name width
-    place_pin -pin_name $name -layer $layer_name -location [list $pin_x [microns $y]] \
-        -pin_size [list $pin_length $width]
-    dict set new_pins $name [list $layer_name $y]
-}
-
-# ----------------------------------------------------------------------------
-# Repeaters along the fill nets
-# ----------------------------------------------------------------------------
-# The path from the window to the register is cut into equal stages of at
-# most stage_length, with one buffer at the start of each. An input's whole
-# chain, hold buffers included, spreads along the path, the first buffer
-# beside the pin, since the hold buffers' delay at the register would take
-# the time that the longer path needs. A chain shorter than its stages
-# gets new buffers behind its first one. The ready output gets new
-# buffers, the last beside the pin, and its driver stays at the register.
-set stage_length [dbu 40]
-set repeater BUFx4_ASAP7_75t_R
-set moved_cells {}
-set added_cells {}
-
-# The port buffers are held against repair in the base and are freed for
-# the move, then held again.
-foreach inst $base_held {
-    $inst setDoNotTouch 0
-}
-
-foreach name $fill_ports {
-    set bterm [$block findBTerm $name]
-    set input [expr {[$bterm getIoType] eq "INPUT"}]
-    set chain [dict get $chains $name chain]
-    set start [list [expr {$edge_x - [dbu $core_margin] - [dbu 1]}] [lindex [dict get $new_pins $name] 1]]
-    set end [dict get $chains $name end]
-    set length [expr {abs([lindex $end 0] - [lindex $start 0]) + abs([lindex $end 1] - [lindex $start 1])}]
-    set stages [expr {max(1, int(ceil(double($length) / $stage_length)))}]
-    if {$input} {
-        set stages [expr {max($stages, [llength $chain])}]
-    }
-
-    set missing [expr {$input ? $stages - [llength $chain] : $stages}]
-    for {set index 0} {$index < $missing} {incr index} {
-        if {$input && [llength $chain]} {
-            set net [[[lindex $chain 0] findITerm Y] getNet]
-        } else {
-            set net [$bterm getNet]
-        }
-        set buffer [insert_buffer -buffer_cell $repeater -net [get_nets [$net getName]] \
-            -buffer_name eco_fill_buffer -net_name eco_fill_net]
-        set inst [$block findInst [get_full_name $buffer]]
-        lappend added_cells $inst
-        dict set chains $name nets [concat [dict get $chains $name nets] \
-            [list [[$inst findITerm A] getNet] [[$inst findITerm Y] getNet]]]
-    }
-
-    # Buffers in order from the pin
-    set placed {}
-    if {$input} {
-        set net [$bterm getNet]
-        while {[llength $placed] < $stages} {
-            set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-            set inst [[lindex $loads 0] getInst]
-            if {[llength $loads] != 1 || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} break
-            lappend placed $inst
-            set net [[$inst findITerm Y] getNet]
-        }
-    } else {
-        set net [$bterm getNet]
-        while {[llength $placed] < $stages} {
-            set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
-            set inst [[lindex $drivers 0] getInst]
-            lappend placed $inst
-            set net [[$inst findITerm A] getNet]
-        }
-    }
-
-    set index 0
-    foreach inst $placed {
-        lassign [along_path $start $end [expr {$length * $index / $stages}]] x y
-        $inst setLocation $x [expr {$y - [dbu 0.135]}]
-        if {$inst ni $added_cells} {
-            lappend moved_cells $inst
-        }
-        incr index
-    }
-}
-foreach inst $base_held {
-    $inst setDoNotTouch 1
-}
-note "chains: [llength $moved_cells] buffers moved and [llength $added_cells] added along the fill nets"
-legalize_changed
-
+source eco/fill_move.tcl
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+note "chains: [llength $moved_cells] buffers moved and [llength $added_cells] added along the fill nets"
+
 estimate_parasitics -global_routing
 report_port_slacks repeaters
 
@@ -495,17 +222,6 @@ report_port_slacks repeaters
 # Only the buffers on the fill nets may change size or threshold. Every
 # other instance, the fill input register and the clock tree among them,
 # is held, and no buffer is added or taken out.
-set fill_buffers {}
-foreach name $fill_ports {
-    foreach net [dict get $chains $name nets] {
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-                dict set fill_buffers [$inst getName] 1
-            }
-        }
-    }
-}
 set held_cells [lmap cell [get_cells *] {
     expr {[dict exists $fill_buffers [get_full_name $cell]] ? [continue] : $cell}
 }]
@@ -596,6 +312,6 @@ set file [open $reports/fill_buffers.txt w]
 puts $file [join [lsort [dict keys $fill_buffers]] "\n"]
 close $file
 
-write_db $out_dir/trial.odb
-write_def $out_dir/trial.def
+write_db $trial_dir/trial.odb
+write_def $trial_dir/trial.def
 close $summary
