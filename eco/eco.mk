@@ -39,3 +39,14 @@ eco-trial-picture: $(ECO_OUT)/trial.def
 	    QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash eco/picture.tcl > $(ECO_OUT)/logs/picture.log 2>&1
 
 .PHONY: eco-trial eco-trial-picture
+
+# ----------------------------------------------------------------------------
+# ECO database
+# ----------------------------------------------------------------------------
+$(ECO_OUT)/node_cache/6_final.odb: $(ECO_BASE)/node_cache/6_final.odb eco/eco.tcl $(ECO_SCRIPTS) \
+        flow/margins_node_cache.tcl $(OPTIONS_HOOK)
+	$(call eco_stage,eco/eco.tcl,eco)
+
+eco: $(ECO_OUT)/node_cache/6_final.odb
+
+.PHONY: eco
