@@ -50,3 +50,18 @@ $(ECO_OUT)/node_cache/6_final.odb: $(ECO_BASE)/node_cache/6_final.odb eco/eco.tc
 eco: $(ECO_OUT)/node_cache/6_final.odb
 
 .PHONY: eco
+
+# ----------------------------------------------------------------------------
+# Changes against the base
+# ----------------------------------------------------------------------------
+# A partition that the ECO leaves alone is compared with its own base.
+eco_partition_def = $(or $(wildcard $(ECO_OUT)/$(1)/final.def),$(ECO_BASE)/$(1)/final.def)
+
+eco-compare: $(ECO_OUT)/node_cache/6_final.odb
+	python3 scripts/compare_eco.py --top node_cache $(ECO_BASE)/node_cache/final.def $(ECO_OUT)/node_cache/final.def \
+	    $(foreach p,$(PARTITIONS),--partition $(p) $(ECO_BASE)/$(p)/final.def $(call eco_partition_def,$(p)))
+
+eco-compare-test:
+	python3 tests/cases/compare_eco/run.py $(BUILD)/checks/compare_eco
+
+.PHONY: eco-compare eco-compare-test
