@@ -6,7 +6,7 @@
 # fill_window.tcl.
 
 # ----------------------------------------------------------------------------
-# Placement helpers
+# Route points and legalization
 # ----------------------------------------------------------------------------
 # Point at a distance along a route of horizontal and vertical segments
 proc along_route {points distance} {
