@@ -26,6 +26,9 @@ foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# ----------------------------------------------------------------------------
+# Places and wires
+# ----------------------------------------------------------------------------
 # Master and place of every instance by name
 proc instance_places {} {
     set places {}
