@@ -221,6 +221,7 @@ ci:
 	python3 scripts/check_floorplan.py
 	$(MAKE) -j2 VIEW_STAGE=place views-cache_bank views-ray_state
 	$(MAKE) -j3 early-cache_bank early-ray_state early-node_cache
+	$(MAKE) eco-compare-test
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -242,3 +243,5 @@ include scripts/checks.mk
 include flow/backend.mk
 
 include flow/backend_top.mk
+
+include eco/eco.mk

@@ -6,10 +6,10 @@ Node Cache Integration Notes
 ===========
 
 The SoC holds 12 node caches, one beside each shader core's traversal
-pipeline. Each is a hard macro of L shape, 688 x 430 um without its north-east
-quarter (x > 344 um, y > 215 um), where the shader core's texture L1 is
-placed. The outline is the first cut of the Node Cache Specification, section
-11.4, and the abstract of each delivered revision gives the final one. The
+pipeline. Each is a hard macro of L shape, 739.692 x 462.240 um without its
+north-east quarter (x > 369.846 um, y > 231.120 um), where the shader core's
+texture L1 is placed. The outline is derived in the Node Cache Floorplan,
+section 2, and the abstract of each delivered revision gives it exactly. The
 pins sit on the edges given in the table below.
 
 ==================== ==============================================================

@@ -700,7 +700,8 @@ area with no placement demand.
 ---------
 
 The pin sides and the track use of each group are given in the table below.
-West pins use M4 and M6, south and notch pins M5 and M7.
+West pins use M4 and M6, south and notch pins M5 and M7, and the ECO's pins
+on the notch's east-facing edge M4 and M6.
 
 ==================== =================================== ======= ===================================
 Group                Edge                                Pins    Span and track use
@@ -709,7 +710,7 @@ trv0_*, trv1_*       west                                150     y 99 to 233, wi
 rsp0_*, rsp1_*       west                                1,174   together 10 per um, 27% of tracks
 l2req_*              south, at the stem foot             317     x 314 to 344, with the fills
 l2fill_* (base)      south, at the stem foot             266     together 19 per um, 53% of tracks
-l2fill_* (ECO)       notch, east-facing, y 215 to 233    266     15 per um, 41% of tracks
+l2fill_* (ECO)       notch, east-facing (section 14)     266     16 per um, 47% of M4, 40% of M6
 apb_*                notch, north-facing                 83      beside the inner corner
 scan_*               notch, north-facing                 52      beside the inner corner
 clk, rst_n           notch, at the inner corner          2
@@ -798,15 +799,23 @@ tightens the traversal input budget to 534 ps and the response output budget
 to 480 ps. The RTL and the clock buffers stay as they are. The base layout is
 built for it in these ways.
 
-* The fill input register sits at the junction, about 150 um from the base
-  pins at the stem foot and about 70 um from the ECO pin window, so both lie
-  within one cycle without moving it.
+* The notch's east-facing edge keeps top-level area between the inner corner
+  and the halo of bank 1 (y 231.12 to 247.86 um as built, 16.7 um), which
+  holds the 266 fill pins on every second track of M4 and M6.
 * The west-edge port paths are closed to the ECO budgets from the first
   layout.
-* Spare cells are placed near the fill input register and near the west-end
-  port registers, and the junction keeps free tracks on M4 to M7.
 * The ECO may add or move at most 8% of the top's instances and 1% of each
   partition's. New flip-flops join existing clock leaves and scan chains.
+
+A trial of the move on the routed top (Node Cache Runs, r18) showed that the
+base needs nothing more. The fill input register stands in the stem (data
+and sector bits) and in the junction (identifier bits), about 175 um of
+wire from the window. Its paths close after the move with the base's port
+and hold buffers moved along the longer path as repeaters (+81.1 ps at
+global route), and 2.64% of the top's instances are added or moved. The ECO
+adds only buffers, so no spare cells are placed. The junction's M5 and M7
+reach 44% and 33% of their free tracks without a reservation, so no tracks
+are reserved.
 
 15 Decisions of the Second Review
 =================================

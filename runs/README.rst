@@ -58,6 +58,8 @@ r16   node_cache   f0f5ff5   routed, GDS,       +42.7      0          +12.1    0
                              whole sign-off                                                               record
 r17   node_cache   6f49038   routed, GDS        +37.5      0          +9.6     0 over capacity  0         see r17
                                                                                                           record
+r18   node_cache   6f49038   ECO trial at       see r18    see r18    see r18  0 over capacity  not run   see r18
+                             global route                                                                 record
 ===== ============ ========= ================== ========== ========== ======== ================ ========= =====================
 
 Runs r01 and r02 ran the flow of commit 21a01d0 in the main working tree,
