@@ -68,7 +68,13 @@ ir-sum:
 rtl-changes:
 	scripts/prove_rtl_changes.sh $(CHECKS_DIR)/rtl_changes
 
-checks:
-	$(MAKE) -k rtl-changes floorplan-check slvt-check eco-budget scan-shift flat-timing ir-sum
+# ----------------------------------------------------------------------------
+# Four-state reset
+# ----------------------------------------------------------------------------
+x-reset:
+	X_RESET_OUT=$(CHECKS_DIR)/x_reset tests/x_reset/run.sh
 
-.PHONY: floorplan-check slvt-check eco-budget scan-shift flat-timing ir-sum rtl-changes checks
+checks:
+	$(MAKE) -k rtl-changes floorplan-check slvt-check eco-budget scan-shift flat-timing ir-sum x-reset
+
+.PHONY: floorplan-check slvt-check eco-budget scan-shift flat-timing ir-sum rtl-changes x-reset checks
