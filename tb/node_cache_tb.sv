@@ -1548,10 +1548,13 @@ module node_cache_tb;
   // --------------------------------------------------------------------------
 
   // Three lines of each set wait for their fills while three more lines
-  // pass one after another through the fourth way. Eight sets of one bank
-  // are worked at once, which keeps every MSHR in use.
-  task automatic reserve_group(int bank, int first_set, int tag_base);
-    for (int index = 0; index < 8; index++)
+  // pass one after another through the fourth way. Each set worked holds
+  // four MSHRs, so a group takes as many sets of one bank as the MSHRs
+  // allow (six at 24) and keeps every MSHR in use.
+  localparam int GROUP_SETS = MSHR_ENTRIES / 4;
+
+  task automatic reserve_group(int bank, int first_set, int sets, int tag_base);
+    for (int index = 0; index < sets; index++)
       for (int tag = 0; tag < 3; tag++) begin
         hold_line(thrash_line(bank, first_set + index, tag_base + tag));
         send(4 * index + tag, OP_FETCH, {12'd0, thrash_line(bank, first_set + index, tag_base + tag)});
@@ -1561,20 +1564,20 @@ module node_cache_tb;
     // A reserved way is never the victim, so each new line takes the
     // one free way and is served while the held lines still wait.
     for (int tag = 3; tag < 6; tag++) begin
-      for (int index = 0; index < 8; index++)
+      for (int index = 0; index < sets; index++)
         send(4 * index + 3, OP_FETCH, {12'd0, thrash_line(bank, first_set + index, tag_base + tag)});
-      for (int index = 0; index < 8; index++)
+      for (int index = 0; index < sets; index++)
         wait_ray(4 * index + 3, 400);
       wait_cycles(10);
     end
 
-    for (int index = 0; index < 8; index++)
+    for (int index = 0; index < sets; index++)
       for (int tag = 0; tag < 3; tag++)
         release_line(thrash_line(bank, first_set + index, tag_base + tag));
     wait_all();
 
     // the held fills must have landed in their own ways
-    for (int index = 0; index < 8; index++) begin
+    for (int index = 0; index < sets; index++) begin
       for (int tag = 0; tag < 3; tag++)
         send(4 * index + tag, OP_FETCH, {12'd0, thrash_line(bank, first_set + index, tag_base + tag)});
       send(4 * index + 3, OP_FETCH, {12'd0, thrash_line(bank, first_set + index, tag_base + 5)});
@@ -1643,8 +1646,9 @@ module node_cache_tb;
     thrash_all(300);
     $display("replacement: every way loaded at edge %0d", cycle);
     for (int bank = 0; bank < 4; bank++)
-      for (int group = 0; group < 4; group++)
-        reserve_group(bank, 8 * group, 310 + 6 * (4 * bank + group));
+      for (int first_set = 0; first_set < 32; first_set += GROUP_SETS)
+        reserve_group(bank, first_set, (32 - first_set < GROUP_SETS) ? 32 - first_set : GROUP_SETS,
+                      310 + 6 * (8 * bank + first_set / GROUP_SETS));
     $display("replacement: reservations done at edge %0d", cycle);
 
     spill_round(52'h8_0001_0000, 0);
