@@ -245,3 +245,5 @@ include flow/backend.mk
 include flow/backend_top.mk
 
 include eco/eco.mk
+
+include flow/handoff.mk
