@@ -38,9 +38,11 @@ detailed_placement
 # longer than a plain gate's. Behind the tree a gate drives a few buffers,
 # and the enables from rsp_take missed by 36 ps on ICGx8DC_L and met on
 # ICGx4_SL, so every gate is set to one size before the tree is balanced.
+# The tree builder would size them up again, so they are held from here on.
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
         $inst swapMaster [[ord::get_db] findMaster $clock_gate]
+        set_dont_touch [get_cells [$inst getName]]
     }
 }
 
@@ -165,6 +167,7 @@ foreach {gate macro_pin} $macro_gates {
     lappend moves $clock_pin $best
 }
 foreach {clock_pin net} $moves {
+    unset_dont_touch [get_cells [[$clock_pin getInst] getName]]
     $clock_pin disconnect
     $clock_pin connect $net
     puts "cts: [[$clock_pin getInst] getName] fed from [$net getName]"

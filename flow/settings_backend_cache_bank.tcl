@@ -42,7 +42,7 @@ set routed_design_repair   1
 # four tracks, of which the usual 25% reserve left three, and 56 edges over
 # the data macros needed four. M5 and M6 hold no cell pins, so they keep a
 # smaller reserve or none.
-set route_adjustments      {M2-M4 0.25 M5 0.15 M6 0.0}
+set route_adjustments      {M2 0.25 M3 0.20 M4 0.25 M5 0.10 M6 0.0}
 set route_rounds           100
 set route_setup_reach      30
 set route_iterations       64
