@@ -12,6 +12,9 @@ HANDOFF_TOP_eco   = $(ECO_OUT)/node_cache
 HANDOFF_FUNC_base = $(SDC_DIR)/node_cache_func.sdc
 HANDOFF_FUNC_eco  = $(ECO_SDC)
 
+HANDOFF_LABEL_base = base
+HANDOFF_LABEL_eco  = ECO
+
 HANDOFF_SCRIPTS = flow/handoff.tcl flow/procs.tcl $(OPTIONS_HOOK) $(PARASITICS_HOOK)
 
 # $(1) level, $(2) corner
@@ -94,7 +97,7 @@ $(HANDOFF_DIR)/$(1)/$(2)_shift.sdc: $(SDC_DIR)/$(2)_shift.sdc
 
 $(HANDOFF_DIR)/$(1)/$(2).pins: $(3)/6_final.odb scripts/pin_order.py
 	@mkdir -p $$(@D)
-	python3 scripts/pin_order.py $(3)/final.def $$@ --revision $(1)
+	python3 scripts/pin_order.py $(3)/final.def $$@ --revision $(HANDOFF_LABEL_$(1))
 endef
 
 $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_level_rules,$(revision),node_cache,$(HANDOFF_TOP_$(revision)),$(HANDOFF_FUNC_$(revision)))))
