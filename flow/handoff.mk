@@ -15,7 +15,7 @@ HANDOFF_FUNC_eco  = $(ECO_SDC)
 HANDOFF_LABEL_base = base
 HANDOFF_LABEL_eco  = ECO
 
-HANDOFF_SCRIPTS = flow/handoff.tcl flow/procs.tcl $(OPTIONS_HOOK) $(PARASITICS_HOOK)
+HANDOFF_SCRIPTS = flow/handoff.tcl $(PARASITICS_HOOK)
 
 # $(1) level, $(2) corner
 handoff_libs = $(CELL_LIBS_$(2)) $(if $(filter node_cache,$(1)),\

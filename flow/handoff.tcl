@@ -8,9 +8,7 @@ set handoff $::env(HANDOFF_OUT)
 set work    $::env(HANDOFF_WORK)
 file mkdir $handoff $work
 
-source flow/procs.tcl
 source flow/settings_$level.tcl
-source $::env(OPTIONS_HOOK)
 
 # ----------------------------------------------------------------------------
 # Design at one corner
