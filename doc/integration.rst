@@ -108,7 +108,8 @@ therefore rests on a derated typical model and is an estimate.
 
 The ECO revision follows the L2 slice, which moved when the texture L1 grew.
 The ``l2fill_*`` pins (266) move from the south edge to the notch's
-east-facing inner edge, between y = 215 um and y = 233 um. The traversal input
+east-facing inner edge, between y = 231.1 um and y = 247.9 um, on M4 and M6.
+The traversal input
 budget tightens to 534 ps and the response output budget to 480 ps. The RTL,
 the outline, every other pin and all clock buffers stay as they are, and the
 result is proved equivalent to the base RTL. The pin order file of each
