@@ -6,6 +6,11 @@
 # only tightens a budget of the constraints for the layout tool's repair;
 # sign-off reads the constraints as they are.
 
+# The ECO revision keeps the base's west-edge paths, so the base is repaired
+# to the ECO's tighter west-edge budgets (534 ps in, 480 ps out). The hold
+# margins below are set after them, since these budgets reset -min to 0.
+source constraints/node_cache_eco_budget.sdc
+
 # Flat timing of r15e read the path from bank 3 to scan_out[18] at -18.5 ps
 # in the functional mode, 29.6 ps worse than the top did on the partitions'
 # views: flat, the register at the mean arrival that the port budget refers
