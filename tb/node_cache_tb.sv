@@ -1605,35 +1605,60 @@ module node_cache_tb;
     $display("replacement: spills at base %h done at edge %0d", base, cycle);
   endtask
 
-  // Spills queue in one bank while its pipeline waits on a full response
-  // FIFO, so that all four holding entries carry spill data.
+  // A spill waits in one bank while its pipeline stands behind a full
+  // response FIFO. The stacks keep one spill outstanding at a time, so
+  // three POP lookups to the bank are queued ahead of it, and the spill
+  // takes the fourth holding entry. Bit 0 of the spilled group is clear in
+  // one round and set in the other.
   task automatic queued_spills();
-    int spill_rays [8] = '{0, 1, 2, 3, 16, 17, 18, 19};
-    int fetches;
+    int          spill_rays [2] = '{0, 16};
+    int          pop_rays   [3] = '{40, 41, 42};
+    logic [51:0] nodes      [$];
 
-    foreach (spill_rays[index])
-      push_series(spill_rays[index], 8);
+    // bank 0 holds the nodes whose bits 8:7 are 0
+    for (int node = 0; nodes.size() < 2 * RSP_CREDITS; node++)
+      if (((node >> 1) & 3) != 0)
+        nodes.push_back(tree_address(node));
+    for (int index = 0; index < 8; index++)
+      nodes.push_back(tree_address(8 * index));
+    foreach (nodes[index]) begin
+      if (busy[64 + index % 48])
+        wait_ray(64 + index % 48);
+      send(64 + index % 48, OP_FETCH, {12'd0, nodes[index]});
+    end
     wait_all();
 
-    u_checker.credit_mode[0] = 1;
-    u_checker.credit_mode[1] = 1;
-    fetches = 0;
-    for (int node = 0; fetches < 2 * RSP_CREDITS; node++)
-      if (((node >> 1) & 3) != 0) begin
-        send(64 + fetches, OP_FETCH, {12'd0, tree_address(node)});
-        fetches++;
-      end
-    wait_cycles(100);
-    for (int index = 0; index < 4; index++)
-      send(100 + index, OP_FETCH, {12'd0, tree_address(8 * index)});
-    wait_cycles(40);
+    foreach (spill_rays[round]) begin
+      logic [63:0] bottom;
 
-    foreach (spill_rays[index])
-      push_series(spill_rays[index], 1);
-    wait_cycles(60);
-    u_checker.credit_mode[0] = 0;
-    u_checker.credit_mode[1] = 0;
-    wait_all();
+      bottom = make_entry(TREE_BASE);
+      bottom[0] = 1'(round);
+      send(spill_rays[round], OP_PUSH, bottom);
+      push_series(spill_rays[round], 7);
+      foreach (pop_rays[index])
+        repeat (2)
+          send(pop_rays[index], OP_PUSH, make_entry(tree_address(16 * index)));
+      wait_all();
+
+      // every credit in use, then six hits fill the pipeline of bank 0
+      u_checker.credit_mode[0] = 1;
+      u_checker.credit_mode[1] = 1;
+      for (int index = 0; index < 2 * RSP_CREDITS; index++)
+        send(64 + index, OP_FETCH, {12'd0, nodes[index]});
+      wait_cycles(100);
+      for (int index = 0; index < 8; index++)
+        send(100 + index, OP_FETCH, {12'd0, nodes[2 * RSP_CREDITS + index]});
+      wait_cycles(40);
+
+      foreach (pop_rays[index])
+        send(pop_rays[index], OP_POP);
+      wait_cycles(20);
+      push_series(spill_rays[round], 1);
+      wait_cycles(60);
+      u_checker.credit_mode[0] = 0;
+      u_checker.credit_mode[1] = 0;
+      wait_all();
+    end
     pop_all(0, RAYS - 1);
   endtask
 
