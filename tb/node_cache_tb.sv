@@ -1585,6 +1585,44 @@ module node_cache_tb;
     wait_all();
   endtask
 
+  // Four held lines reserve every way of a set while four new lines of
+  // another set end their walks, one on each way. A new line of the
+  // reserved set must wait for the held lines. Had it taken a way, the
+  // first half of the held fill landing there would be returned for it.
+  task automatic reserved_across_sets(int bank, int group);
+    int walked_set;
+
+    walked_set = group ^ 1;
+    for (int index = 0; index < 4; index++)
+      for (int way = 0; way < 4; way++) begin
+        logic [51:0] line;
+        line = thrash_line(bank, group + 8 * index, 520 + way);
+        hold_line(line);
+        send(8 * index + 2 * way, OP_FETCH, {12'd0, line});
+        send(8 * index + 2 * way + 1, OP_FETCH, {12'd0, line + 52'd64});
+      end
+    wait_cycles(60);
+
+    for (int step = 0; step < 4; step++)
+      fetch_wait(40, thrash_line(bank, walked_set, 540 + 4 * group + step));
+    for (int index = 0; index < 4; index++)
+      send(48 + index, OP_FETCH, {12'd0, thrash_line(bank, group + 8 * index, 530)});
+    wait_cycles(60);
+
+    // half of every held line lands, so no walk starts
+    for (int index = 0; index < 4; index++)
+      for (int way = 0; way < 4; way++)
+        release_line(thrash_line(bank, group + 8 * index, 520 + way), 4'b0011);
+    wait_cycles(40);
+    for (int index = 0; index < 4; index++)
+      send(52 + index, OP_FETCH, {12'd0, thrash_line(bank, group + 8 * index, 530)});
+    wait_cycles(60);
+    for (int index = 0; index < 4; index++)
+      for (int way = 0; way < 4; way++)
+        release_line(thrash_line(bank, group + 8 * index, 520 + way));
+    wait_all();
+  endtask
+
   // Every ray spills four sectors and pops them back, once at each base.
   // Four bases give each set four spill lines in turn, so that spill
   // sectors are written and refilled in every way. Before the evicting
@@ -1674,6 +1712,9 @@ module node_cache_tb;
       for (int first_set = 0; first_set < 32; first_set += GROUP_SETS)
         reserve_group(bank, first_set, (32 - first_set < GROUP_SETS) ? 32 - first_set : GROUP_SETS,
                       310 + 6 * (8 * bank + first_set / GROUP_SETS));
+    for (int bank = 0; bank < 4; bank++)
+      for (int group = 0; group < 8; group++)
+        reserved_across_sets(bank, group);
     $display("replacement: reservations done at edge %0d", cycle);
 
     spill_round(52'h8_0001_0000, 0);
