@@ -1855,6 +1855,43 @@ module node_cache_tb;
 
     core_reset_held_responses(4);
     drain();
+    tag_zero_after_reset(0);
+    tag_zero_after_reset(1);
+    drain();
+  endtask
+
+  // After a core reset every tag word holds 0 and no way is present. In
+  // each pair of neighbouring sets one set loads a line of tag 1 and then
+  // the line of tag 0 (ways 0 and 2), and the other set then loads three
+  // lines (ways 0, 2 and 1). The line of tag 0 must still hit, with no
+  // L2 read.
+  function automatic logic [51:0] low_line(int bank, int set, int tag);
+    return 52'(tag) * 52'h4000 + 52'(set) * 52'd512 + 52'(bank) * 52'd128;
+  endfunction
+
+  task automatic tag_zero_after_reset(int parity);
+    int unsigned reads_before;
+
+    core_reset(6);
+    wait_ready();
+    for (int step = 0; step < 6; step++) begin
+      if (step == 5)
+        reads_before = u_l2.reads;
+      for (int pair = 0; pair < 16; pair++)
+        for (int bank = 0; bank < 4; bank++) begin
+          int set;
+          set = 2 * pair + parity;
+          case (step)
+            0:       send(4 * pair + bank, OP_FETCH, {12'd0, low_line(bank, set, 1)});
+            1, 5:    send(4 * pair + bank, OP_FETCH, {12'd0, low_line(bank, set, 0)});
+            default: send(4 * pair + bank, OP_FETCH, {12'd0, low_line(bank, set ^ 1, step - 1)});
+          endcase
+        end
+      wait_all();
+    end
+    if (u_l2.reads != reads_before)
+      report_error($sformatf("%0d L2 reads for lines of tag 0 that were loaded after the reset",
+                             u_l2.reads - reads_before));
   endtask
 
   // A core reset while responses wait in every bank for credits, then a
