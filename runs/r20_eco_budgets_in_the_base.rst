@@ -36,4 +36,20 @@ ECO budget check, output        +20.1 ps       +116.8 ps
 The flow of r19 timed the west edge at the base's budgets, and that of r20
 at the ECO's, which are tighter on both sides, so its figure covers both. The ECO budget check reads the routed top on
 the parasitics that the sign-off command extracted (``--only parasitics``).
-The whole sign-off of r20 has not been run.
+
+Flat timing of r20, on the routed netlists and sign-off parasitics of all
+three levels (``make flat-timing``), is given in the table below. It was not
+run on r19.
+
+================================ =============== ===============
+Figure                           SS              FF
+================================ =============== ===============
+setup, func                      +16.4 ps        not judged
+setup, shift                     +800.9 ps       not judged
+hold, func and shift             not judged      +10.1 ps
+skew, clk                        68.7 ps         48.8 ps
+insertion, clk                   506.9 ps        306.2 ps
+================================ =============== ===============
+
+The worst flat setup path ends at the output ``l2req_data[28]``, from its
+register in the L2 arbiter. The whole sign-off of r20 has not been run.
