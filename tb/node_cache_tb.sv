@@ -1836,7 +1836,7 @@ module node_cache_tb;
 
     // stacks were cleared, registers kept, the base written in reset in force
     wait_config_idle();
-    for (int ray = 1; ray < 16; ray++)
+    for (int ray = 0; ray < RAYS; ray++)
       send(ray, OP_POP);
     wait_all();
     u_apb.read_expect(REG_SPILL_BASE_LO, {base[31:16], 16'd0});
