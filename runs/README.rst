@@ -60,6 +60,14 @@ r17   node_cache   6f49038   routed, GDS        +37.5      0          +9.6     0
                                                                                                           record
 r18   node_cache   6f49038   ECO trial at       see r18    see r18    see r18  0 over capacity  not run   see r18
                              global route                                                                 record
+r19   cache_bank   08a153b   routed, GDS,       +12.0      0          +10.3    0                0         10,949 (57%)
+                             whole sign-off
+r19   ray_state    08a153b   routed, GDS,       +46.4      0          +9.3     0                0         9,528 (55%)
+                             whole sign-off
+r19   node_cache   1e98395   routed, GDS,       +57.6      0          +9.5     0 over capacity  0         105,030 (31%)
+                             whole sign-off                                                               
+r20   node_cache   b4ce416   routed, GDS        +59.6      0          +10.6    0 over capacity  0         see r20
+                                                (flow)                (flow)                              record
 ===== ============ ========= ================== ========== ========== ======== ================ ========= =====================
 
 Runs r01 and r02 ran the flow of commit 21a01d0 in the main working tree,

@@ -123,3 +123,41 @@ placed, ray_state   52.7%          as r16c        52.5%
 
 The top's global route ends with 2.0% of the die above the router's easy
 capacity and no edge over its real capacity.
+
+3 Sign-off
+==========
+
+Each level's whole sign-off ran on this build, the partitions at commit
+08a153b and the top at commit 1e98395, whose ``signoff/pending`` is empty.
+The last lines of each report are::
+
+    SIGNOFF PASS cache_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS ray_state: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    PASS  ir           2 of 2 items passed, 8686 s
+    PASS  routing      6 of 6 items passed, 10267 s
+    PASS  levels       2 of 2 items passed, 0 s
+    SIGNOFF PASS node_cache: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The main figures are given in the table below.
+
+=================== ================ ================ ================
+Figure              cache_bank       ray_state        node_cache
+=================== ================ ================ ================
+setup, SS           +12.0 ps         +46.4 ps         +57.6 ps
+hold, FF            +10.3 ps         +9.3 ps          +9.5 ps
+static drop, VDD    0.55%            0.46%            1.25%
+static drop, VSS    0.55%            0.47%            1.07%
+mutants, all        26 of 30         28 of 30         29 of 30
+mutants, control    15 of 20         17 of 20         20 of 20
+lines, branches     99.1%, 98.6%     99.7%, 99.3%     99.6%, 99.2%
+run time            52 min           80 min           2 h 51 min
+=================== ================ ================ ================
+
+The top's drop on VSS, which failed in r16c at 1.52%, now reads 1.07%, so
+its pending row was taken out before the run. The drop summed across the
+levels is 1.80% on VDD and 1.63% on VSS. The top's worst setup path runs
+from bank 3's ``rsp_valid`` to bank 0's ``rsp_take`` through the response
+arbiter, as in every layout since r12.
+
+The project's ECO budget check then failed on this build by 3.0 ps, which
+run r20 takes up.
