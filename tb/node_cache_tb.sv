@@ -1643,6 +1643,35 @@ module node_cache_tb;
     $display("replacement: spills at base %h done at edge %0d", base, cycle);
   endtask
 
+  // One ray of each four spills all sixteen sectors, so that every way of
+  // every set holds a dirty spill line, and then releases its stack, which
+  // leaves the lines dirty. Spills of the same rays at another base then
+  // miss and evict them, so each spill follows its victim's read in
+  // stage 2.
+  task automatic released_spills(logic [51:0] first_base, logic [51:0] second_base);
+    write_spill_base(first_base);
+    wait_config_idle();
+    for (int round = 0; round < STACK_LIMIT; round++)
+      for (int ray = 0; ray < RAYS; ray += 4)
+        send(ray, OP_PUSH, make_entry(TREE_BASE));
+    wait_all();
+    wait_cycles(100);
+    for (int ray = 0; ray < RAYS; ray += 4)
+      send(ray, OP_RELEASE);
+    wait_all();
+    wait_cycles(100);
+
+    write_spill_base(second_base);
+    wait_config_idle();
+    for (int round = 0; round < STACK_DEPTH + 16; round++)
+      for (int ray = 0; ray < RAYS; ray += 4)
+        send(ray, OP_PUSH, make_entry(TREE_BASE));
+    wait_all();
+    wait_cycles(100);
+    pop_all(0, RAYS - 1);
+    $display("replacement: released spill lines evicted at edge %0d", cycle);
+  endtask
+
   // A spill waits in one bank while its pipeline stands behind a full
   // response FIFO. The stacks keep one spill outstanding at a time, so
   // three POP lookups to the bank are queued ahead of it, and the spill
@@ -1722,6 +1751,7 @@ module node_cache_tb;
     spill_round(52'h8_0003_0000, 0);
     spill_round(52'h8_0004_0000, 0);
     spill_round(52'h8_0000_0000_0000, 1);
+    released_spills(52'h8_0005_0000, 52'h8_0006_0000);
     write_spill_base(SPILL_BASE_RESET);
     wait_config_idle();
 
