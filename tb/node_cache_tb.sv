@@ -1643,6 +1643,25 @@ module node_cache_tb;
     $display("replacement: spills at base %h done at edge %0d", base, cycle);
   endtask
 
+  // Four new lines load every set, the first is used again, and a fifth
+  // line then evicts the second, the least recently used. The other three
+  // must still hit. Every set of every bank works at once, twice over.
+  task automatic least_recent_evicted(int tag_base);
+    int          order [9] = '{0, 1, 2, 3, 0, 4, 0, 2, 3};
+    int unsigned reads_before;
+
+    foreach (order[step]) begin
+      if (step == 6)
+        reads_before = u_l2.reads;
+      for (int set = 0; set < 32; set++)
+        for (int bank = 0; bank < 4; bank++)
+          send(4 * set + bank, OP_FETCH, {12'd0, thrash_line(bank, set, tag_base + order[step])});
+      wait_all();
+    end
+    if (u_l2.reads != reads_before)
+      report_error($sformatf("%0d L2 reads for lines used after the evicted one", u_l2.reads - reads_before));
+  endtask
+
   // One ray of each four spills all sixteen sectors, so that every way of
   // every set holds a dirty spill line, and then releases its stack, which
   // leaves the lines dirty. Spills of the same rays at another base then
@@ -1752,6 +1771,8 @@ module node_cache_tb;
     spill_round(52'h8_0004_0000, 0);
     spill_round(52'h8_0000_0000_0000, 1);
     released_spills(52'h8_0005_0000, 52'h8_0006_0000);
+    least_recent_evicted(580);
+    least_recent_evicted(590);
     write_spill_base(SPILL_BASE_RESET);
     wait_config_idle();
 
