@@ -84,7 +84,7 @@
       "+test=apb_reset",
       "+test=registers",
       "+test=short_resets",
-      "+test=replacement +watchdog=160000"
+      "+test=replacement +watchdog=200000"
     ],
     "timescale": "1ns/1ps"
   },

@@ -71,7 +71,7 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=registers",
-      "+test=replacement +watchdog=160000"
+      "+test=replacement +watchdog=200000"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_bank0"

@@ -25,7 +25,8 @@ Node data comes from a hash of the sector address, so a node returned from the
 wrong line or sector is detected. Every writeback is compared with the
 sectors that the stack model spilled to that address, and every L2 read must
 serve a waiting request or a spilled sector. The bench stops with
-``BENCH FAIL`` at a hang, and a watchdog ends every run after 60,000 cycles.
+``BENCH FAIL`` at a hang, and a watchdog ends every run after 60,000 cycles
+(200,000 for the ``replacement`` run, which sets it with ``+watchdog``).
 
 2 Runs
 ======
@@ -54,15 +55,15 @@ Run                    Checks                                                   
                        95, every ray's refill held while another ray's spill is
                        acknowledged, reserved ways under partial fills, a miss on a
                        line just loaded by the walker, lines differing in one tag bit
-                       for each of 38 bits, an allocation refused on each of the 32
-                       MSHRs
+                       for each of 38 bits, an allocation refused on each MSHR
 ``credits``            both response ports at zero credits with responses in all        Interface 10.7, R2
                        four banks, then L2 ready and credit stalls under random
                        traffic
-``core_reset``         core reset in mid-traffic with fills in flight and an APB        Interface 9.1, R9, R10, R11
-                       write during it, the first request at the ready edge, and a
-                       reset across six edges while responses wait for credits in
-                       every bank
+``core_reset``         core reset in mid-traffic with fills in flight and an APB        Interface 9.1, R9, R10, R11, Spec 6
+                       write during it, the first request at the ready edge, every
+                       ray's stack empty after it, a reset across four edges while
+                       responses wait for credits in every bank, and after two more
+                       resets a line of tag 0 loaded beside each neighbouring set
 ``apb_reset``          APB reset one to three APB cycles after a SPILL_BASE write,      Interface 9.2, R10, second review 6
                        spills checked at either base, registers read at once
 ``registers``          reset values, field widths, unmapped addresses, SPILL_BASE in    Interface 8
@@ -72,11 +73,16 @@ Run                    Checks                                                   
                        edges, and a core reset across four edges while responses wait
                        for credits in every bank
 ``replacement``        in every set of every bank, three held lines and three new       Spec 6, 7, 8.3
-                       lines served one after another through the fourth way, then
-                       the held lines refetched; spill lines at four bases that take
-                       the four ways of each set in turn; a fifth base with address
-                       bit 51 set, evicted with one to four dirty sectors; spills
-                       queued four deep behind a full response FIFO
+                       lines served one after another through the fourth way, as
+                       many sets at once as the MSHRs allow, then the held lines
+                       refetched; every way of four sets held while the walks of
+                       another set end on each way; spill lines at four bases that
+                       take the four ways of each set in turn; a fifth base with
+                       address bit 51 set, evicted with one to four dirty sectors;
+                       dirty spill lines left by RELEASE and evicted by spills at
+                       another base; the least recently used line evicted in every
+                       set; a spill in the fourth holding entry of a bank behind
+                       three POP lookups and a full response FIFO
 =====================  ===============================================================  =========================================
 
 The protocol models' counterexamples and planted faults map to directed cases
@@ -103,24 +109,40 @@ no tag forwarding                          ``stack``: allocation that evicts a s
 3.1 Bench
 ---------
 
-The figures of the bench run at commit ``df4049e`` are given in the table
-below. At ``645ca2e`` every run, ``short_resets`` included, passes with the
-same figures. The run times are the simulator's wall times on a loaded machine.
+The figures of the top's bench check in sign-off run ``node_cache_4``, at
+commit ``27dadc4`` with ``MSHR_ENTRIES`` at 24, are given in the table below.
+The run times are the simulator's wall times, with other sign-off runs on the
+machine.
 
-=====================  ============  ==========  ============================================
-Run                    Result        Time (s)    Figures
-=====================  ============  ==========  ============================================
-``workload``           pass          1.0         fetch_rate 1.756
-``latency``            pass          0.1         hit_latency 8, reissue_latency 4
-``stack``              pass          3.8         344 spills, 344 refills, 320 read from L2
-``misses``             pass          1.6         2,042 L2 reads, 13 writebacks
-``credits``            pass          0.8         16 and 16 credits in use, 24 to 25 per bank
-``core_reset``         pass          1.1
-``apb_reset``          pass          2.1
-``registers``          pass          1.5
-``short_resets``       open          0.1         SPILL_BASE_HI reads 0x6, expected 0x8
-total                                11.9
-=====================  ============  ==========  ============================================
+=====================  ======  ==========  ========  ============================================
+Run                    Result  Cycles      Time (s)  Figures
+=====================  ======  ==========  ========  ============================================
+``workload``           pass    9,240       0.9       fetch_rate 1.748
+``latency``            pass    475         0.1       hit_latency 8, reissue_latency 4
+``stack``              pass    35,111      2.6       344 spills, 344 refills, 320 read from L2
+``misses``             pass    39,066      3.4       2,791 L2 reads, 141 writebacks
+``credits``            pass    8,654       0.7       16 and 16 credits in use, 24 to 25 per bank
+``core_reset``         pass    16,479      1.1
+``apb_reset``          pass    21,968      1.6
+``registers``          pass    12,252      0.8
+``short_resets``       pass    5,552       0.5
+``replacement``        pass    142,328     11.2      4,852 L2 reads, 832 writebacks
+total                                      22.8
+=====================  ======  ==========  ========  ============================================
+
+Before commit ``60dd6fa`` the ``replacement`` run hung at ``MSHR_ENTRIES`` =
+24 ("ray 3 got no response within 400 cycles", 48 fill beats pending). It held
+three lines in each of eight sets of one bank, and these 24 fills took every
+MSHR, so the line sent through the fourth way of each set found none until the
+held lines were released, which the run did only after waiting for that line.
+The run now works ``MSHR_ENTRIES`` / 4 sets at once (six at 24, the last group
+of a bank two), since each set holds four MSHRs. Every run passed at 32, and
+the ``replacement``, ``misses`` and ``workload`` runs at 48, in a copy of the
+sources with the parameter changed. The top's bench check passed at
+``60dd6fa`` in run ``bench_1`` with fetch_rate 1.748. With the watchdog of the
+``replacement`` run then raised from 160,000 to 200,000 cycles, which keeps
+its 142,328 cycles well inside it, the top's bench check passed again in run
+``bench_2`` with the same figures.
 
 At commit ``df4049e`` the ``short_resets`` run failed on the design. When
 ``apb_preset_n`` was low across one or two edges of ``apb_pclk``, a read whose
@@ -142,22 +164,37 @@ listed as open in section 4.
 ------------------------
 
 The sign-off command runs coverage and mutants only when every run passes on
-the design. The figures below were measured at commit ``645ca2e``, the first
-at which every run passes, with the default seed. Lines and branches are those
-of the last run in which the command printed them (commit ``df4049e``).
+the design. The coverage figures below were measured at commit ``645ca2e``
+(lines and branches at ``df4049e``, the last run in which the command printed
+them). Coverage was not run again with ``MSHR_ENTRIES`` at 24.
 
 =======================  ===================  ==========
 Item                     Result               Bar
 =======================  ===================  ==========
 lines                    99.5% (1,533/1,541)  90%
 branches                 99.2% (703/709)      90%
-mutants, all             29 of 30             26 of 30
-mutants, control         20 of 20             14 of 20
 =======================  ===================  ==========
 
-Two mutants were set aside by the command without proof, because they change
-only a RAM's idle pins. Before these runs the bench caught 26 of 30 and 19 of
-20. The cases that caught the earlier survivors are listed in the table below.
+The mutants caught at each level, at the default seed, are given in the
+table below. The columns marked before give the draw at commit ``60dd6fa``
+(runs ``node_cache_1``, ``cache_bank_1`` and ``ray_state_1``), the first with
+``MSHR_ENTRIES`` at 24 and the held tag write of commit ``566bed6``. Those
+marked after give the draw with the cases of sections 3.3 and 3.4 (runs
+``node_cache_4`` and ``cache_bank_4`` at ``27dadc4``, ``ray_state_3`` at
+``20f4e34``). The bars are 26 of 30 and 14 of 20 at every level.
+
+=============  ============  ============  ================  ================
+Level          All, before   All, after    Control, before   Control, after
+=============  ============  ============  ================  ================
+cache_bank     26 of 30      28 of 30      15 of 20          18 of 20
+ray_state      28 of 30      28 of 30      17 of 20          17 of 20
+node_cache     29 of 30      29 of 30      20 of 20          20 of 20
+=============  ============  ============  ================  ================
+
+Mutants that change only a RAM's idle pins are set aside by the command
+without proof (two at the top, one in ``ray_state``). At ``645ca2e``, with 32
+MSHRs, the top caught 29 of 30 and 20 of 20, and the cases that caught its
+earlier survivors are listed in the table below.
 
 =============================================  ===========================================
 Mutant                                         Caught by
@@ -173,127 +210,117 @@ line state in bits 7:0, which is never read back. No earlier test used a node
 address with bit 50 set, so the tag bits above the ones in use had never been
 compared.
 
-One mutant survives.
+One mutant of the top survives, in both draws: the response FIFO of bank 1
+without its reset. While a core reset lasts, the top's response arbiter keeps
+granting and its credit counters stand at their reset value, so every bank
+FIFO is drained into the relay registers, which are held in reset and drop
+what they take. A FIFO that keeps its entries into the reset therefore shows
+nothing at the ports, whether the reset lasts four edges with responses
+waiting in every bank (``short_resets``, ``core_reset``) or forty in
+mid-traffic (``core_reset``). No port-level test can tell the mutant apart,
+so it stays listed here as a weakness of the bench rather than of the design.
 
-* The response FIFO of bank 1 without its reset. While a core reset lasts,
-  the top's response arbiter keeps granting and its credit counters stand at
-  their reset value, so every bank FIFO is drained into the relay registers,
-  which are held in reset and drop what they take. A FIFO that keeps its
-  entries into the reset therefore shows nothing at the ports, at four edges
-  of reset (``short_resets``) as at six (``core_reset``). No port-level test
-  can tell the mutant apart, so it stays listed here as a weakness of the
-  bench rather than of the design.
-
-The earlier survivor in the APB reset sequencing (``settled`` held at 1) is
-caught by ``short_resets`` now that the run passes.
-
-3.3 Partition Mutants
----------------------
+3.3 Bank Mutants
+----------------
 
 Each partition's sign-off run draws its mutants inside that partition's
-modules, with the partition tested where it stands in the top. Before the
-``replacement`` run, ``cache_bank`` caught 21 of 30 (bar 26) and 15 of 20 in
-control logic (bar 14), and ``ray_state`` caught 25 of 30 and 16 of 20. Most
-of the bank's survivors were tied to one set and one way, because the
-state flip-flops are built per set, and the earlier runs never placed a
-spill line, or a held line, in that way. They are listed in the table below.
+modules, with the partition tested where it stands in the top. The bank's
+state flip-flops are built per set and way, so most of its mutants show only
+for one set and one way. With 32 MSHRs the ``replacement`` run raised the
+bank from 21 to 27 of 30 by placing held lines and spill lines in every way
+of every set.
 
-=============================================  ===========================================
-Mutant                                         Caught by ``replacement``
-=============================================  ===========================================
-release of set 13 way 1 lost                   the fourth new line is refused while three
-                                               lines wait
-set 11 way 1 released by a way 0 release       as above
-held valid update clears a spilled sector      spill lines in every way, refill misses
-(sets 1, 24 and 28)                            and reads stale data from L2
-writeback address bit 51 held at 0 (one        writeback at the base with bit 51 set
-buffer entry, sector 3)
-=============================================  ===========================================
+The cases added for the survivors of ``cache_bank_1`` are listed in the table
+below with the mutant that each caught in ``cache_bank_4``.
 
-The figures measured with the ``replacement`` run, at the default seed, are
-given in the table below against the bars of 26 of 30 and 14 of 20.
+============================================  ===============  ============================================
+Case                                          Run              Mutant caught
+============================================  ===============  ============================================
+all four ways of a set held while the walks   ``replacement``  a release of way 1 in any set frees way 1
+of another set end on each way, then a new                     of set 7 (all and control)
+line of the held set, whose held fills land
+half first
+a spill in the fourth holding entry of bank   ``replacement``  bit 0 of the fourth holding entry's spill
+0, behind three POP lookups while the bank                     data inverted
+waits on a full response FIFO, with bit 0 of
+the group clear and then set
+dirty spill lines left by RELEASE and         ``replacement``  stage 2 taking its next access while a
+evicted by spills at another base                              victim read and a spill wait (control)
+the least recently used line evicted in       ``replacement``  the update of pseudo-LRU bit 2 of set 30
+every set, checked by its three newer lines                    enabled in every cycle (control)
+still hitting
+a line of tag 0 loaded beside each            ``core_reset``   none of the draw
+neighbouring set after a core reset
+============================================  ===============  ============================================
 
-=============  ==================  ==================  ===========
-Level          All, before         All, after          Control
-=============  ==================  ==================  ===========
-cache_bank     21 of 30            27 of 30            16 of 20
-ray_state      25 of 30            25 of 30            16 of 20
-node_cache     29 of 30            29 of 30            20 of 20
-=============  ==================  ==================  ===========
+In the first case the held lines of each set request both nodes, and half of
+each line is released before the new line is looked up again. Had the new
+line taken the freed way, it would hit on the data of the held line. In the
+second, the stack unit holds the data of one spill and sends the next only
+once the last is acknowledged, so four spills can never wait in one bank
+together. The fourth holding entry takes a spill only behind three other
+lookups of ``ray_state``.
 
-The ``replacement`` run takes 8 s on an idle machine, which brings the ten
-runs to about 21 s. With three sign-off runs beside it the same run took
-18 s and the ten runs 45 s, and the sign-off bench check still passed.
+The tag 0 case checks that a line loaded after a reset still hits once a
+neighbouring set has loaded three lines. A copy of the design in which an
+allocation in an odd set also sets the present flag of every way of the even
+set below it fails the run for sets 0, 12 and 30, on an extra L2 read. The
+drawn mutant sets that flag for way 2 of set 0 alone, which the case cannot
+show (see below).
 
-Three bank mutants survive. A release that frees way 1 of set 7 in every
-set shows only when a held line of set 7 sits in way 1 while a walk in
-another set ends on way 1, and a later line then takes that way. A
-present flag set for the neighbouring set shows only for a line with tag
-0 right after a core reset. Bit 0 of the fourth holding entry's spill data
-was not reached, because the spills queued behind the full response FIFO
-did not fill all four entries. ``ray_state`` still missed its bar by one
-after this run. Its survivors are taken up in section 3.4.
+The remaining survivors of ``cache_bank_4`` are listed below. None of them
+can be shown at the block's ports.
+
+* The present flag of way 2 of set 0 set by an allocation in way 2 of set 1
+  (all). After a core reset the first line of a set always takes way 0 and
+  the second way 2. The flag is therefore either set already or meets a set
+  holding at most one line. A line of tag 0 then takes way 2 where it would
+  have gone anyway, or in an empty set takes way 2 instead of way 0, which
+  the pseudo-LRU tree follows with its halves swapped.
+* The held tag write drained in every idle cycle (all). It rewrites the last
+  tag word that was written, which differs from the macro only after the
+  sweep of a core reset, and then in a way whose present flag is clear. No
+  lookup, allocation or writeback reads that way before its next tag write.
+* The writeback buffer's address register loaded in every cycle (control).
+  The top samples it only with ``rd_valid``, and in that cycle it holds the
+  head entry's address as before.
+* The data of the first waiting writeback entry loaded in cycles without a
+  write (control). That entry is not ready, and its own sector data
+  overwrites it before it is sent.
 
 3.4 Ray-State Mutants
 ---------------------
 
-Two cases were added to the ``misses`` run for the survivors of
-``ray_state``.
+With 32 MSHRs two cases were added to the ``misses`` run for the survivors of
+``ray_state``. In the first, every ray in turn pops into a refill that misses
+while the L2 model holds the refill's fill beat, and the ray 64 apart spills
+and has its spill acknowledged. The ray's next POP must wait for its own
+refill. In the second, an allocation is refused on each MSHR in turn because
+the four ways of its set are reserved, with held lines of other sets taking
+the MSHRs below it. They caught the busy flag of ray 48 cleared by any ray's
+spill acknowledgement, the empty-list flag of a refusal on MSHR 26 inverted,
+and a push not aborted when refill data lands (control), and raised the
+partition from 25 to 27 of 30 and from 16 to 17 of 20.
 
-In the first, every ray in turn pops into a refill that misses, and the L2
-model holds the refill's fill beat. Meanwhile the ray 64 apart pushes its
-ninth entry, and its spill is written and acknowledged. The ray's next POP
-must wait for its own refill and return the refilled entry. The case fails if
-a refill hits, because it would then never be outstanding. Between the two
-halves of the sweep, rays 64 to 127 pop back to one entry while rays 0 to 63
-push, so that pushes of other rays are under way as refill data lands.
+With 24 MSHRs the draw catches 28 of 30 and 17 of 20, before and after the
+cases of this section. After its mid-traffic reset the ``core_reset`` run now
+checks that every ray's POP finds an empty stack, where it checked rays 1 to
+15. The check was widened for the control survivor in the stack count of ray
+112, and it would catch a count kept through a reset. The drawn mutant only
+lets a commit in the first reset cycle set the count, and the run passes with
+it.
 
-In the second, an allocation is refused because the four ways of its set are
-reserved, once on each of the 32 MSHRs. The design gives a miss the lowest
-free MSHR, so held lines of other sets take the entries below the one to be
-refused. The refused ray must be served once the held lines land.
+The five survivors cannot be shown at the block's ports.
 
-The mutants that these cases caught are listed in the table below.
-
-=============================================  ===========================================
-Mutant                                         Caught by
-=============================================  ===========================================
-busy flag of ray 48 cleared by the spill       ``misses``, every ray's refill held while
-acknowledgement of any ray                     another ray's spill is acknowledged
-empty-list flag of a refusal on MSHR 26        ``misses``, an allocation refused on each
-inverted                                       MSHR
-push not aborted when refill data lands in     ``misses``, pushes under way as refill data
-its data stage (control)                       lands
-=============================================  ===========================================
-
-The figures at the default seed are given in the table below.
-
-=============  ============  ============  ================  ================
-Level          All, before   All, after    Control, before   Control, after
-=============  ============  ============  ================  ================
-ray_state      25 of 30      27 of 30      16 of 20          17 of 20
-node_cache     29 of 30      29 of 30      20 of 20          20 of 20
-=============  ============  ============  ================  ================
-
-The two cases add about 22,000 cycles to the ``misses`` run, which now takes
-39,924 cycles against the 60,000 of the watchdog, and 3.3 s in the sign-off's
-bench check. The ten runs take 21 s there. The top's bench, coverage and
-mutant checks, as CI runs them, took 9 min 36 s before and 10 min 55 s after,
-on a machine shared with layout runs, and its mutant check 573 s and 648 s.
-
-Three mutants of each draw survive, and none of them can be shown at the
-block's ports.
-
-* Four change the MSHR file only for an entry that holds both a list of rays
-  and refill sectors. They are the list head of MSHR 8 written by a refill
-  that joins it, the list head of MSHR 31 written into MSHR 15 when a node
-  miss joins its empty list, the empty-list flag of a walker load held at 1,
-  and the empty-list flag of a join held at 0 (control). A refill names a line
-  in the spill region, where no node pointer may fall (Node Cache Interface,
-  section 3), so a node miss and a refill never share an MSHR. At the
-  partition's own ports the banks' miss inputs are free, which is why the
-  partition's draw counts these mutants.
-* One lets a commit set the stack count of ray 112 in the first cycle of a
+* Three change the MSHR file only for an entry that holds both a list of
+  rays and refill sectors: the list head of MSHR 0 written by a refill that
+  joins it, the empty-list flag of a walker load held at 1, and the
+  empty-list flag of a join held at 0 (control). A refill names a line in the
+  spill region, where no node pointer may fall (Node Cache Interface, section
+  3), so a node miss and a refill never share an MSHR. At the partition's own
+  ports the banks' miss inputs are free, which is why the partition's draw
+  counts these mutants.
+* One lets a commit of ray 112 set its stack count in the first cycle of a
   reset (control). Every later reset cycle clears the count again, and a core
   reset of four edges or more, the shortest that the interface specifies,
   holds the partition in reset for at least four cycles.
@@ -338,6 +365,7 @@ The following behaviour is not checked, or is checked only in part.
   silicon the acknowledge has some value and the crossing settles, so the
   four-state bench releases the APB reset first, as at power-on.
 * Scan shift and the scan chains, which the project's scan simulation covers.
-* Parameter values other than the design's (``MSHR_ENTRIES`` 24 and 48),
-  because the bench overrides no parameter.
+* Values of ``MSHR_ENTRIES`` other than 24 in the sign-off runs, because the
+  bench overrides no parameter. The runs made once at 32 and 48 in a copy of
+  the sources are given in section 3.1.
 * Gate-level runs are made by the sign-off command and are not repeated here.
