@@ -1659,7 +1659,8 @@ module node_cache_tb;
       wait_all();
     end
     if (u_l2.reads != reads_before)
-      report_error($sformatf("%0d L2 reads for lines used after the evicted one", u_l2.reads - reads_before));
+      report_error($sformatf("%0d L2 reads for lines used after the evicted one",
+                             u_l2.reads - reads_before));
   endtask
 
   // One ray of each four spills all sixteen sectors, so that every way of
