@@ -227,11 +227,15 @@ ci:
 # Sign-off
 # ----------------------------------------------------------------------------
 # Every level to GDS, the whole sign-off of each (partitions first, since the
-# top reads their verdicts), then the project's own checks. A failing step
-# does not stop the others, and the exit code reports any failure.
+# top reads their verdicts) with the scan flush beside it, then the project's
+# checks that read the sign-off's outputs. A failing step does not stop the
+# others, and the exit code reports any failure. Under make -j the levels,
+# their sign-offs and the flushes run side by side; SIGNOFF_ARGS reaches
+# every sign-off run and SIGNOFF_ARGS_<level> that level's alone, such as
+# its core count.
 signoff:
-	$(MAKE) -k signoff-node_cache; status=$$?; \
-	$(MAKE) -k checks || status=1; exit $$status
+	$(MAKE) -k signoff-node_cache scan-shift; status=$$?; \
+	$(MAKE) -k $(CHECKS_AFTER_SIGNOFF) || status=1; exit $$status
 
 model:
 	$(MAKE) -C model

@@ -30,7 +30,9 @@ eco-budget:
 # ----------------------------------------------------------------------------
 # Scan shift
 # ----------------------------------------------------------------------------
-scan-shift-%:
+# Each level's chains are flushed once its GDS is written, so that a
+# make -j runs them beside the sign-off.
+scan-shift-%: $(BUILD)/%/final.gds
 	python3 scripts/scan_shift.py $* --build $(BUILD) --work $(CHECKS_DIR)/scan_shift
 
 scan-shift: scan-shift-cache_bank scan-shift-ray_state scan-shift-node_cache
@@ -74,7 +76,11 @@ rtl-changes:
 x-reset:
 	X_RESET_OUT=$(CHECKS_DIR)/x_reset tests/x_reset/run.sh
 
-checks:
-	$(MAKE) -k rtl-changes floorplan-check slvt-check eco-budget scan-shift flat-timing ir-sum x-reset
+# The checks that read the sign-off's own outputs (parasitics, drop)
+CHECKS_AFTER_SIGNOFF := rtl-changes floorplan-check slvt-check eco-budget flat-timing ir-sum x-reset
 
-.PHONY: floorplan-check slvt-check eco-budget scan-shift flat-timing ir-sum rtl-changes x-reset checks
+checks:
+	$(MAKE) -k $(CHECKS_AFTER_SIGNOFF) scan-shift
+
+.PHONY: floorplan-check slvt-check eco-budget scan-shift flat-timing ir-sum rtl-changes x-reset checks \
+        $(addprefix scan-shift-,$(LEVELS))
