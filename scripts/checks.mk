@@ -82,5 +82,4 @@ CHECKS_AFTER_SIGNOFF := rtl-changes floorplan-check slvt-check eco-budget flat-t
 checks:
 	$(MAKE) -k $(CHECKS_AFTER_SIGNOFF) scan-shift
 
-.PHONY: floorplan-check slvt-check eco-budget scan-shift flat-timing ir-sum rtl-changes x-reset checks \
-        $(addprefix scan-shift-,$(LEVELS))
+.PHONY: floorplan-check slvt-check eco-budget scan-shift flat-timing ir-sum rtl-changes x-reset checks
