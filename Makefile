@@ -248,6 +248,8 @@ include flow/backend.mk
 
 include flow/backend_top.mk
 
+include flow/signoff.mk
+
 include eco/eco.mk
 
 include flow/handoff.mk

@@ -51,10 +51,7 @@ route-$(1): $(BUILD)/$(1)/5_route.odb
 final-$(1): $(BUILD)/$(1)/6_final.odb
 gds-$(1):   $(BUILD)/$(1)/final.gds
 
-signoff-$(1): $(BUILD)/$(1)/final.gds
-	$(SIGNOFF) run signoff/$(1).toml --out $(SIGNOFF_OUT)/$(1) $(SIGNOFF_ARGS) $(SIGNOFF_ARGS_$(1))
-
-.PHONY: cts-$(1) route-$(1) final-$(1) gds-$(1) signoff-$(1)
+.PHONY: cts-$(1) route-$(1) final-$(1) gds-$(1)
 endef
 
 # $(1) level, $(2) stage script

@@ -65,10 +65,4 @@ picture-final-node_cache: $(BUILD)/node_cache/6_final.odb
 	    PICTURE_RESOLUTION=1.0 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl \
 	    > $(BUILD)/node_cache/logs/picture_final.log 2>&1
 
-# The top's level check reads each partition's own verdict, so the
-# partitions are signed off first.
-signoff-node_cache: $(BUILD)/node_cache/final.gds $(foreach p,$(PARTITIONS),signoff-$(p))
-	$(SIGNOFF) run signoff/node_cache.toml --out $(SIGNOFF_OUT)/node_cache $(SIGNOFF_ARGS) $(SIGNOFF_ARGS_node_cache)
-
-.PHONY: cts-node_cache route-node_cache final-node_cache gds-node_cache picture-final-node_cache \
-        signoff-node_cache
+.PHONY: cts-node_cache route-node_cache final-node_cache gds-node_cache picture-final-node_cache
