@@ -10,20 +10,30 @@ set corner        $::env(FLAT_CORNER)
 set signoff_dir   $::env(FLAT_SIGNOFF_DIR)
 set build_dir     $::env(FLAT_BUILD_DIR)
 set libs          $::env(FLAT_LIBS)
+set top_dir       [expr {[info exists ::env(FLAT_TOP_SIGNOFF_DIR)] ? $::env(FLAT_TOP_SIGNOFF_DIR) : [file join $signoff_dir node_cache]}]
+set top_build     [expr {[info exists ::env(FLAT_TOP_BUILD_DIR)] ? $::env(FLAT_TOP_BUILD_DIR) : [file join $build_dir node_cache]}]
+set sdc           [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "constraints/node_cache_${mode}.sdc"}]
 set skew_max      100.0
 set insertion_max 595.0
 set partitions    {u_bank0 cache_bank u_bank1 cache_bank u_bank2 cache_bank u_bank3 cache_bank u_ray_state ray_state}
 set missing       {}
 set untreed       {}
 
+# The top's sign-off folder is that of its revision.
+proc level_dir {level} {
+    global signoff_dir top_dir
+    return [expr {$level eq "node_cache" ? $top_dir : [file join $signoff_dir $level]}]
+}
+
 proc level_netlist {level} {
-    global signoff_dir build_dir missing untreed
-    set routed [file join $signoff_dir $level layout final.v]
+    global build_dir top_build missing untreed
+    set routed [file join [level_dir $level] layout final.v]
     if {[file exists $routed]} {
         return $routed
     }
+    set folder [expr {$level eq "node_cache" ? $top_build : [file join $build_dir $level]}]
     foreach stage {final.v 6_final.v 3_place.v 2_gpl.v} {
-        set path [file join $build_dir $level $stage]
+        set path [file join $folder $stage]
         if {[file exists $path]} {
             lappend missing "$level: no routed netlist at $routed, read $path"
             if {$stage in {3_place.v 2_gpl.v}} {
@@ -37,10 +47,10 @@ proc level_netlist {level} {
 }
 
 proc level_spef {level} {
-    global signoff_dir corner missing
-    set found [glob -nocomplain [file join $signoff_dir $level parasitics ${corner}*.spef]]
+    global corner missing
+    set found [glob -nocomplain [file join [level_dir $level] parasitics ${corner}*.spef]]
     if {[llength $found] != 1} {
-        lappend missing "$level: [llength $found] parasitics files for $corner under [file join $signoff_dir $level parasitics], wires not timed"
+        lappend missing "$level: [llength $found] parasitics files for $corner under [file join [level_dir $level] parasitics], wires not timed"
         return ""
     }
     return [lindex $found 0]
@@ -91,7 +101,7 @@ if {$top_spef ne ""} {
 # A level without its clock tree would load the clock port with thousands of
 # pins, so the clocks stay ideal until every level has its tree.
 set ::clock_tree_built [expr {[llength $untreed] == 0}]
-source constraints/node_cache_${mode}.sdc
+source $sdc
 
 # The SDC's set_load is not seen on a net whose parasitics were read first,
 # so the top's parasitics are read again.
@@ -99,7 +109,7 @@ if {$top_spef ne ""} {
     read_spef $top_spef
 }
 
-puts "flat_timing: mode $mode, corner $corner"
+puts "flat_timing: mode $mode, corner $corner, constraints $sdc"
 dict for {level path} $netlists {
     puts "  netlist $level: $path"
 }
