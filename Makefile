@@ -226,23 +226,22 @@ ci:
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# Every level to GDS, the whole sign-off of each (partitions first, since the
-# top reads their verdicts) with the scan flush beside it, then the project's
+# Every level of both revisions to GDS, the whole sign-off of each
+# (partitions first, since the tops read their verdicts, and the ECO's top
+# after the base's) with the scan flushes beside them, then the project's
 # checks that read the sign-off's outputs. A failing step does not stop the
 # others, and the exit code reports any failure. Under make -j the levels,
 # their sign-offs and the flushes run side by side; SIGNOFF_ARGS reaches
 # every sign-off run and SIGNOFF_ARGS_<level> that level's alone, such as
-# its core count.
+# its core count. Finished sign-offs are not repeated after a stop.
 signoff:
-	$(MAKE) -k signoff-node_cache scan-shift; status=$$?; \
-	$(MAKE) -k $(CHECKS_AFTER_SIGNOFF) || status=1; exit $$status
+	$(MAKE) -k signoff-node_cache signoff-node_cache_eco scan-shift scan-shift-eco; status=$$?; \
+	$(MAKE) -k $(CHECKS_AFTER_SIGNOFF) $(ECO_CHECKS_AFTER_SIGNOFF) || status=1; exit $$status
 
 model:
 	$(MAKE) -C model
 
 .PHONY: synth place ci signoff model
-
-include scripts/checks.mk
 
 include flow/backend.mk
 
@@ -253,3 +252,5 @@ include flow/signoff.mk
 include eco/eco.mk
 
 include flow/handoff.mk
+
+include scripts/checks.mk

@@ -8,6 +8,7 @@ ECO_SDC  := eco/node_cache_func.sdc
 
 # $(1) corner
 eco_libs = $(CELL_LIBS_$(1)) $(foreach p,$(PARTITIONS),$(ECO_BASE)/$(p)/views/$(p)_$(1).lib)
+ECO_PARTITION_LIBS = $(foreach p,$(PARTITIONS),$(ECO_BASE)/$(p)/views/$(p)_slow.lib $(ECO_BASE)/$(p)/views/$(p)_fast.lib)
 
 ECO_ENV = LEVEL=node_cache OUT_DIR=$(ECO_BASE)/node_cache SDC=$(ECO_SDC) CELL_LIBS= MACRO_LIBS= \
     SLOW_LIBS="$(call eco_libs,slow)" FAST_LIBS="$(call eco_libs,fast)" ECO_OUT=$(ECO_OUT)
@@ -43,9 +44,13 @@ eco-trial-picture: $(ECO_OUT)/trial.def
 # ----------------------------------------------------------------------------
 # ECO database
 # ----------------------------------------------------------------------------
-$(ECO_OUT)/node_cache/6_final.odb: $(ECO_BASE)/node_cache/6_final.odb eco/eco.tcl $(ECO_SCRIPTS) \
-        flow/margins_node_cache.tcl $(OPTIONS_HOOK)
+$(ECO_OUT)/node_cache/6_final.odb: $(ECO_OUT)/stamps/eco
 	$(call eco_stage,eco/eco.tcl,eco)
+
+$(eval $(call stamp_rule,$(ECO_OUT)/stamps/eco,$(ECO_BASE)/node_cache/6_final.odb eco/eco.tcl $(ECO_SCRIPTS) \
+    flow/margins_node_cache.tcl $(OPTIONS_HOOK) $(ECO_PARTITION_LIBS),$(ECO_ENV) THREADS=$(THREADS)))
+
+$(ECO_OUT)/node_cache/final.def $(ECO_OUT)/node_cache/6_final.v: $(ECO_OUT)/node_cache/6_final.odb ;
 
 eco: $(ECO_OUT)/node_cache/6_final.odb
 
@@ -65,3 +70,14 @@ eco-compare-test:
 	python3 tests/cases/compare_eco/run.py $(BUILD)/checks/compare_eco
 
 .PHONY: eco-compare eco-compare-test
+
+# ----------------------------------------------------------------------------
+# Sign-off of the ECO revision
+# ----------------------------------------------------------------------------
+# Each top's whole sign-off peaks above 30 GB, so the ECO's waits for the
+# base's. It reads the base's synthesis and final DEF (the frozen start) and
+# the partitions' own verdicts.
+$(eval $(call signoff_rules,node_cache_eco,$(ECO_OUT)/node_cache/final.gds $(ECO_OUT)/node_cache/final.def \
+    $(ECO_SDC) signoff/node_cache.limits.toml $(BUILD)/node_cache/synth/node_cache.v $(BUILD)/node_cache/final.def \
+    $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views/$(p).lef $(foreach corner,$(CORNERS),$(BUILD)/$(p)/views/$(p)_$(corner).lib) \
+    $(SIGNOFF_OUT)/$(p)/report.json),$(PARTITIONS) node_cache))

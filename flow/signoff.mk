@@ -5,21 +5,27 @@
 # its built views, the sources, benches and constraints, its configuration,
 # the sign-off command's version and SIGNOFF_ARGS. A run that exits nonzero
 # leaves no done file, so make runs it again; its reports stay for reading.
-# SIGNOFF_ARGS_<level> (a core count, say) is not part of the stamp.
+# SIGNOFF_ARGS_<level> (a core count, say) is not part of the stamp. The
+# ECO revision's run takes ECO_SIGNOFF_ARGS, which default to SIGNOFF_ARGS.
 
 SIGNOFF_VERSION := $(shell $(SIGNOFF) --version 2>/dev/null)
 SIGNOFF_SOURCES := design.json $(wildcard designs/*.json rtl/*.sv tb/*.sv sim/*.sv constraints/*.sdc) \
                    signoff/pending signoff/node_cache_bumps.toml
 
-# $(1) level, $(2) built files and reports that the run reads, $(3) levels
-# signed off before it
+ECO_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+
+# $(1) configuration
+signoff_args = $(if $(filter node_cache_eco,$(1)),$(ECO_SIGNOFF_ARGS),$(SIGNOFF_ARGS))
+
+# $(1) configuration, $(2) built files and reports that the run reads,
+# $(3) configurations signed off before it
 define signoff_rules
 $(BUILD)/stamps/signoff_$(1).done: $(BUILD)/stamps/signoff_$(1) | $(foreach level,$(3),$(BUILD)/stamps/signoff_$(level).done)
-	$(SIGNOFF) run signoff/$(1).toml --out $(SIGNOFF_OUT)/$(1) $(SIGNOFF_ARGS) $(SIGNOFF_ARGS_$(1))
+	$(SIGNOFF) run signoff/$(1).toml --out $(SIGNOFF_OUT)/$(1) $(call signoff_args,$(1)) $(SIGNOFF_ARGS_$(1))
 	touch $$@
 
 $$(eval $$(call stamp_rule,$(BUILD)/stamps/signoff_$(1),$(SIGNOFF_SOURCES) \
-    $(wildcard signoff/$(1).toml signoff/$(1).limits.toml) $(2),$(SIGNOFF_VERSION) $(SIGNOFF_ARGS)))
+    $(wildcard signoff/$(1).toml signoff/$(1).limits.toml) $(2),$(SIGNOFF_VERSION) $(call signoff_args,$(1))))
 
 signoff-$(1): $(BUILD)/stamps/signoff_$(1).done
 
