@@ -76,8 +76,8 @@ eco-compare-test:
 # ----------------------------------------------------------------------------
 # Each top's whole sign-off peaks above 30 GB, so the ECO's waits for the
 # base's. It reads the base's synthesis and final DEF (the frozen start) and
-# the partitions' own verdicts.
+# the partitions' own verdicts, and plants the faults of tests/cases/faults.
 $(eval $(call signoff_rules,node_cache_eco,$(ECO_OUT)/node_cache/final.gds $(ECO_OUT)/node_cache/final.def \
-    $(ECO_SDC) signoff/node_cache.limits.toml $(BUILD)/node_cache/synth/node_cache.v $(BUILD)/node_cache/final.def \
+    $(ECO_SDC) signoff/node_cache.limits.toml $(wildcard tests/cases/faults/*.patch) $(BUILD)/node_cache/synth/node_cache.v $(BUILD)/node_cache/final.def \
     $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views/$(p).lef $(foreach corner,$(CORNERS),$(BUILD)/$(p)/views/$(p)_$(corner).lib) \
     $(SIGNOFF_OUT)/$(p)/report.json),$(PARTITIONS) node_cache))

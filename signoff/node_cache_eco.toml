@@ -63,6 +63,16 @@ except = ["l2fill_*"]
 reason = "the ECO moves the 266 l2fill_* pins from the south edge to the notch's east-facing inner edge, so their shapes, edge and order change; no other pin moves"
 
 # ----------------------------------------------------------------------------
+# Faults special to this design
+# ----------------------------------------------------------------------------
+# The workload run must fail by itself when the fetch rate falls under 1.7.
+# The patch slows the bench's L2 model in that run alone (64 to 80 cycles for
+# 16 to 32), which brings the rate to 1.683 per cycle; the other runs pass.
+[[fault]]
+patch = "tests/cases/faults/slow_l2.patch"
+fails = "bench"
+
+# ----------------------------------------------------------------------------
 # SRAM macros inside the partitions
 # ----------------------------------------------------------------------------
 # The kit's fakeram models OR successive writes, and the 128x64 has none, so
