@@ -66,6 +66,19 @@ eco-compare: $(ECO_OUT)/node_cache/6_final.odb
 	python3 scripts/compare_eco.py --top node_cache $(ECO_BASE)/node_cache/final.def $(ECO_OUT)/node_cache/final.def \
 	    $(foreach p,$(PARTITIONS),--partition $(p) $(ECO_BASE)/$(p)/final.def $(call eco_partition_def,$(p)))
 
+# The ECO's window, junction and stem on M4 and M6, with the instances that
+# the ECO added or moved highlighted (doc/images/eco_window.png)
+eco-picture: $(ECO_OUT)/node_cache/6_final.odb
+	@mkdir -p $(ECO_OUT)/reports
+	python3 scripts/compare_eco.py --top node_cache $(ECO_BASE)/node_cache/final.def $(ECO_OUT)/node_cache/final.def \
+	    --changed $(ECO_OUT)/reports/changed_instances.txt > /dev/null
+	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(foreach p,$(PARTITIONS),$(ECO_BASE)/$(p)/views/$(p).lef)" \
+	    PICTURE_DEF=$(ECO_OUT)/node_cache/final.def PICTURE_CELLS=$(ECO_OUT)/reports/changed_instances.txt \
+	    PICTURE_AREA="$(ECO_PICTURE_AREA)" PICTURE_RESOLUTION=0.16 PICTURE_PNG=doc/images/eco_window.png \
+	    QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash eco/picture.tcl > $(ECO_OUT)/logs/picture.log 2>&1
+
+.PHONY: eco-picture
+
 eco-compare-test:
 	python3 tests/cases/compare_eco/run.py $(BUILD)/checks/compare_eco
 

@@ -67,7 +67,7 @@ def read_components(path):
 # ----------------------------------------------------------------------------
 # Comparison
 # ----------------------------------------------------------------------------
-def compare(level, base_path, eco_path, limit):
+def compare(level, base_path, eco_path, limit, changed_path=None):
     base = read_components(base_path)
     eco = read_components(eco_path)
     if not base:
@@ -88,6 +88,9 @@ def compare(level, base_path, eco_path, limit):
         if names:
             more = f" and {len(names) - 5} more" if len(names) > 5 else ""
             print(f"compare_eco:   {kind}: {', '.join(names[:5])}{more}")
+    if changed_path:
+        with open(changed_path, "w") as changed:
+            changed.write("".join(f"{name}\n" for name in sorted(added + moved)))
     return verdict
 
 
@@ -97,9 +100,11 @@ def main():
                         help="the top level and its base and ECO DEFs")
     parser.add_argument("--partition", nargs=3, action="append", default=[], metavar=("LEVEL", "BASE_DEF", "ECO_DEF"),
                         help="a partition and its base and ECO DEFs; may be repeated")
+    parser.add_argument("--changed", metavar="FILE",
+                        help="write the names of the top's added and moved instances to FILE, one a line")
     arguments = parser.parse_args()
 
-    verdicts = [compare(*arguments.top, TOP_LIMIT)]
+    verdicts = [compare(*arguments.top, TOP_LIMIT, arguments.changed)]
     for partition in arguments.partition:
         verdicts.append(compare(*partition, PARTITION_LIMIT))
     if all(verdicts):
