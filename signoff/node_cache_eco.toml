@@ -55,9 +55,15 @@ output_ns = [0.0, 0.480]
 # which logic allows. The cells moved and added (about 1,500) and the
 # rerouted nets rule out netlist, placement and base_layers. The supply mesh
 # on M8 and M9 is never routed by the ECO.
+# pin_order is not kept: in the base the fill pins lie between the L2
+# request pins on the south edge, so 80 request pins that keep their shape
+# and place get a request pin in place of a fill pin as their neighbour
+# (the first run of this check on the final base failed on exactly those).
+# "pins" holds every other pin to its shape, layer and place, which fixes
+# their order along each edge.
 [frozen]
 start  = "$base/node_cache/final.def"
-keep   = ["clock_tree", "logic", "outline", "ports", "pins", "pin_order"]
+keep   = ["clock_tree", "logic", "outline", "ports", "pins"]
 layers = ["M8", "V8", "M9"]
 except = ["l2fill_*"]
 reason = "the ECO moves the 266 l2fill_* pins from the south edge to the notch's east-facing inner edge, so their shapes, edge and order change; no other pin moves"
