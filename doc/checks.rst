@@ -39,6 +39,9 @@ Script                     Holds                                            Targ
 ``prove_rtl_changes.sh``   each RTL change after freeze against the frozen  proven equal, or exactly the
                            module (section 7)                               recorded lines; no other RTL
                                                                             file changed
+``compare_eco.py``         instances added, moved, resized and removed by   at most 8% of the top's and 1%
+                           the ECO, against the base (fill, tap, decap and  of each partition's added or
+                           end cap cells left out)                          moved
 =========================  ===============================================  ==============================
 
 At the top, the pin edges are those of the plan: ``trv*`` and ``rsp*`` on the
@@ -84,6 +87,8 @@ Script                     Input                                              Re
 ``prove_rtl_changes.sh``   ``MSHR_ENTRIES`` of ``ray_state`` set to 28        other lines than the recorded ones, FAIL,
                                                                               exit 1
 ``prove_rtl_changes.sh``   the recorded change of ``cache_bank.sv`` removed   no recorded change, FAIL, exit 1
+``compare_eco.py``         a top of 200 instances with 17 added or moved      8.5%, FAIL; a partition at 1.5%, FAIL; a
+                           (``tests/cases/compare_eco``, run by CI)           missing ECO layout, FAIL
 =========================  =================================================  ==============================================
 
 The ECO budget check failed on a path that misses its budget once: on the

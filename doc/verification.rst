@@ -348,6 +348,26 @@ edges, so no flip-flop is reset, and the bench reports the core control
 outputs unknown from the first sample on (``xx00xxxxxxx00``) and ends at its
 watchdog.
 
+3.6 Fetch Rate on the Netlists
+------------------------------
+
+The sign-off's gate simulation runs every bench run on the synthesized and
+the final netlist of the top, from three random starts and from all ones.
+On the base's final netlist (run r21) and on the ECO's (run r22) each
+workload run printed a fetch rate of 1.745 per cycle, and each latency run
+a hit latency of 8 and a first reissue of 4; the RTL gives 1.748.
+
+The workload run fails by itself when the rate falls under 1.7. The planted
+fault ``tests/cases/faults/slow_l2.patch``, listed in the ECO's sign-off
+configuration, makes the bench's L2 model answer the workload run in 64 to
+80 cycles instead of 16 to 32. The sign-off's fault check (run r22) printed::
+
+    pass slow_l2: caught by bench:run/test=workload: BENCH FAIL, after: ERROR 9701000: fetch rate 1.683 per cycle, under 1.7
+
+The other nine runs pass with it. Latencies of 32 to 48, 40 to 56 and 48
+to 64 cycles still gave 1.751, 1.785 and 1.738 in the simulator, and 64 to
+96 gave 1.615.
+
 4 Not Covered
 =============
 
