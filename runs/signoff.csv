@@ -30,6 +30,22 @@ node_cache,setup_slack_ns,0.057638
 node_cache,synth_cells,21098
 node_cache,timed_endpoints,41364
 node_cache,wire_length_um,2.38939e+06
+node_cache_eco,bench_fetch_rate,1.748
+node_cache_eco,bench_hit_latency,8
+node_cache_eco,bench_reissue_latency,4
+node_cache_eco,cell_area_um2,7387.83
+node_cache_eco,core_area_um2,182008
+node_cache_eco,die_area_um2,341915
+node_cache_eco,excepted_endpoints,204
+node_cache_eco,exceptions,16
+node_cache_eco,hold_slack_ns,0.010185
+node_cache_eco,max_delays_ns,1.067
+node_cache_eco,period_ns,1.067
+node_cache_eco,power_mw,268.605
+node_cache_eco,setup_slack_ns,0.048567
+node_cache_eco,synth_cells,21098
+node_cache_eco,timed_endpoints,41364
+node_cache_eco,wire_length_um,2.41454e+06
 ray_state,bench_fetch_rate,1.748
 ray_state,bench_hit_latency,8
 ray_state,bench_reissue_latency,4
