@@ -31,8 +31,9 @@ the supply (Specification, section 13).
 
 ``clk`` is the 937.5 MHz core clock, one eighth of the 7,500 MT/s rate that
 the GPU fabric locks to. It enters at the notch's inner corner. Inside the
-block every flip-flop sees 450 to 550 ps of insertion delay, at most 595 ps,
-and the Liberty views carry it. ``apb_pclk`` is a 100 MHz clock asynchronous to
+block every flip-flop sees 438 to 507 ps of insertion delay at SS in both
+revisions (runs r21 and r22), against a bound of 595 ps, and the Liberty
+views carry it. ``apb_pclk`` is a 100 MHz clock asynchronous to
 ``clk``. In scan shift both clocks run at 100 MHz.
 
 ``rst_n`` and ``apb_preset_n`` are asynchronous at the pins and are
@@ -108,10 +109,38 @@ therefore rests on a derated typical model and is an estimate.
 
 The ECO revision follows the L2 slice, which moved when the texture L1 grew.
 The ``l2fill_*`` pins (266) move from the south edge to the notch's
-east-facing inner edge, between y = 231.1 um and y = 247.9 um, on M4 and M6.
-The traversal input
-budget tightens to 534 ps and the response output budget to 480 ps. The RTL,
-the outline, every other pin and all clock buffers stay as they are, and the
-result is proved equivalent to the base RTL. The pin order file of each
-revision shows the move, and the ECO revision is meant for the next stepping
-once its floorplan is approved.
+east-facing inner edge, between y = 231.2 um and y = 247.7 um, on M4 and M6.
+The traversal input budget tightens to 534 ps and the response output
+budget to 480 ps. The RTL, the outline, every other pin and all clock
+buffers stay as they are, and the ECO's netlist is proved equivalent to the
+base RTL. The pin order file of each revision (``doc/pins``) shows the move,
+and the ECO revision is meant for the next stepping once its floorplan is
+approved. The Node Cache ECO note gives the change in full.
+
+7 The Two Revisions
+===================
+
+The figures of each revision that an integrator reads are given in the
+table below, from the final base (run r21) and the ECO on it (run r22).
+Setup is at SS and hold at FF; the sign-off figures are the sign-off
+command's, the flat figures are timed across all three levels.
+
+================================ ====================== ======================
+Figure                           Base                   ECO
+================================ ====================== ======================
+``l2fill_*`` pins                south, x 338.8 to      notch, east-facing,
+                                 362.6 um, M5 and M7    y 231.2 to 247.6 um,
+                                                        M4 and M6
+west-edge budgets, in / out      427 / 373 ps (built    534 / 480 ps
+                                 to 534 / 480 ps)
+west-edge slack at 534 / 480 ps  +95.6 / +116.8 ps      +96.1 / +116.3 ps
+sign-off setup / hold            +48.7 / +10.2 ps       +48.6 / +10.2 ps
+flat setup (func) / hold         +16.4 / +10.1 ps       +22.3 / +10.1 ps
+clock insertion, SS / FF         506.9 / 306.2 ps       507.0 / 306.3 ps
+clock skew, SS / FF              68.7 / 48.8 ps         68.9 / 48.8 ps
+static drop, VDD / VSS           1.17% / 1.07%          1.07% / 1.08%
+sign-off verdict                 SIGNOFF PASS, every    SIGNOFF PASS (run r22,
+                                 level, release run     not yet a release run)
+================================ ====================== ======================
+
+Both revisions share the partitions' views, which the ECO leaves alone.

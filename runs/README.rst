@@ -68,6 +68,14 @@ r19   node_cache   1e98395   routed, GDS,       +57.6      0          +9.5     0
                              whole sign-off                                                               
 r20   node_cache   b4ce416   routed, GDS        +59.6      0          +10.6    0 over capacity  0         see r20
                                                 (flow)                (flow)                              record
+r21   cache_bank   13fb3a7   routed, GDS,       +12.0      0          +10.3    0                0         10,949 (57%)
+                             release sign-off
+r21   ray_state    13fb3a7   routed, GDS,       +46.4      0          +9.3     0                0         9,528 (55%)
+                             release sign-off
+r21   node_cache   13fb3a7   routed, GDS,       +48.7      0          +10.2    0 over capacity  0         see r21
+                             release sign-off                                                             record
+r22   node_cache   9950296   ECO on r21,        +48.6      0          +10.2    0 over capacity  0         see r22
+                             GDS, sign-off                                                                record
 ===== ============ ========= ================== ========== ========== ======== ================ ========= =====================
 
 Runs r01 and r02 ran the flow of commit 21a01d0 in the main working tree,
@@ -106,3 +114,13 @@ Run r17 (``runs/r17_m7_pitch_over_the_top.rst``) took the top from its
 floorplan to its merged GDS again with the M7 straps at half their pitch,
 on the partitions of r16, at commit 6f49038. Its slacks are those of the
 sign-off command's slack check run alone.
+
+Run r21 (``runs/r21_final_make_signoff.rst``) is one ``make signoff`` from
+a clean clone at commit 13fb3a7 and an empty build folder, each level's
+sign-off run with ``--release``: its rows give each whole sign-off's worst
+setup and hold slack and the routing check's verdict; the areas are those
+of r19, whose sign-off figures it repeats exactly at the partitions. Run r22
+(``runs/r22_eco_on_the_final_base.rst``) is the ECO stage on r21's routed
+top, with the ECO's own sign-off; its rows give the ECO's whole sign-off at
+commit b87b5f2 (SIGNOFF PASS), and the figures of the stage itself are in
+its record.

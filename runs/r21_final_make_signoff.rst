@@ -1,6 +1,6 @@
-=======================================
+=========================================
 r21: The Final Base from One make signoff
-=======================================
+=========================================
 
 Run r21 is one ``make signoff`` from a clean clone at commit 13fb3a7 and an
 empty build folder: every level built again from synthesis to its merged
