@@ -76,6 +76,14 @@ r21   node_cache   13fb3a7   routed, GDS,       +48.7      0          +10.2    0
                              release sign-off                                                             record
 r22   node_cache   9950296   ECO on r21,        +48.6      0          +10.2    0 over capacity  0         see r22
                              GDS, sign-off                                                                record
+r23   cache_bank   789f5b6   routed, GDS,       +12.0      0          +10.3    0                0         10,949 (57%)
+                             release sign-off
+r23   ray_state    789f5b6   routed, GDS,       +46.4      0          +9.3     0                0         9,528 (55%)
+                             release sign-off
+r23   node_cache   789f5b6   routed, GDS,       +48.7      0          +10.2    0 over capacity  0         see r23
+                             release sign-off                                                             record
+r23   node_cache   789f5b6   ECO on r23's base, +48.6      0          +10.2    0 over capacity  0         see r23
+      (ECO)                  release sign-off                                                             record
 ===== ============ ========= ================== ========== ========== ======== ================ ========= =====================
 
 Runs r01 and r02 ran the flow of commit 21a01d0 in the main working tree,
@@ -124,3 +132,9 @@ of r19, whose sign-off figures it repeats exactly at the partitions. Run r22
 top, with the ECO's own sign-off; its rows give the ECO's whole sign-off at
 commit b87b5f2 (SIGNOFF PASS), and the figures of the stage itself are in
 its record.
+
+Run r23 (``runs/r23_release_1_0.rst``) is release 1.0: one ``make
+signoff`` from a clean clone at commit 789f5b6 and an empty build folder,
+which built both revisions and ran every level's sign-off with
+``--release`` (SIGNOFF PASS at all four) and every project check. Its
+figures equal those of r21 and r22.
