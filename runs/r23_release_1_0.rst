@@ -90,3 +90,14 @@ Every project check passed. Their lines in the make's output give:
 * summed IR drop: VDD 1.72% and VSS 1.63% on the base, 1.62% and 1.63% on
   the ECO (at most 2.5%);
 * the floorplan and RTL-change checks: passed.
+
+4 Hand-off Views
+================
+
+After the make, ``make -j4 handoff THREADS=4`` on r23's build folder wrote
+both revisions' views into ``build/handoff/base`` and ``build/handoff/eco``
+in 47 s (largest process 2.1 GB), with exit status 0: for each level the
+GDS (the top's merged), LEF, Liberty at SS, TT and FF, gate netlist, SPEF
+for each corner, SDC for each mode and pin order. Both tops' pin order
+files equal the committed ``doc/pins/node_cache_base.pins`` and
+``doc/pins/node_cache_eco.pins`` line for line, their comment lines aside.
