@@ -12,6 +12,7 @@ module nc_config_sync
   input  logic              config_req,
   input  logic [BASE_W-1:0] config_hold,
   input  logic              apb_quiet,
+  input  logic              apb_preset_n,
   output logic              config_ack,
   output logic              config_frozen,
 
@@ -26,6 +27,10 @@ module nc_config_sync
   output logic [6:0]        status_ray,
   input  logic              status_ack
 );
+
+  // The default SPILL_BASE, 0x8_0000_0000: the reset values of the APB
+  // registers SPILL_BASE_HI (bits 51:32) and SPILL_BASE_LO (bits 31:16).
+  localparam logic [BASE_W-1:0] SPILL_BASE_INIT = {20'h00008, 16'h0000};
 
   // ------------------------------------------------------------------------
   // Synchronizers
@@ -58,6 +63,18 @@ module nc_config_sync
     .q     (status_ack_sync)
   );
 
+  // The APB reset pin itself, so that the core knows the APB side is or may
+  // be in reset before that side's own synchronizer has acted, and even
+  // while apb_pclk is stopped.
+  logic apb_pin_n;
+
+  sync_2ff u_apb_reset_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (apb_preset_n),
+    .q     (apb_pin_n)
+  );
+
   // The freeze is reported one cycle after the acknowledge stops changing,
   // so the APB side sees the final acknowledge before it sees the freeze.
   always_ff @(posedge clk) begin
@@ -65,12 +82,43 @@ module nc_config_sync
   end
 
   // ------------------------------------------------------------------------
+  // Trust in the APB side
+  // ------------------------------------------------------------------------
+
+  // The APB side's held copy and request toggle mean something only once
+  // that side has been through its reset: its reset pin has been low, and
+  // since then the side has been quiet and has left quiet again. Neither the
+  // core reset nor the power-up state can set the flag, because it is
+  // cleared while the pin is low, and both resets are low at power-on.
+  logic apb_armed;
+  logic apb_trusted;
+
+  always_ff @(posedge clk) begin
+    if (!apb_pin_n) begin
+      apb_armed   <= 1'b0;
+      apb_trusted <= 1'b0;
+    end else if (frozen) begin
+      apb_armed   <= 1'b1;
+      apb_trusted <= 1'b0;
+    end else if (apb_armed) begin
+      apb_armed   <= 1'b0;
+      apb_trusted <= 1'b1;
+    end
+  end
+
+  // ------------------------------------------------------------------------
   // Configuration capture
   // ------------------------------------------------------------------------
 
+  // After a core reset the core takes the held copy if the APB side is
+  // trusted and not quiet, and otherwise the default at once, since an APB
+  // side that is or may still be in reset holds, or is about to hold, the
+  // default. A request toggle is taken only from a trusted side.
   logic capture;
+  logic capture_default;
 
-  assign capture = ~frozen & (~config_loaded | (req_sync != config_ack));
+  assign capture         = apb_trusted & ~frozen & (~config_loaded | (req_sync != config_ack));
+  assign capture_default = ~apb_trusted & ~config_loaded;
 
   // During a core reset the acknowledge follows the request, so a write made
   // meanwhile completes, and the capture after the reset takes its value.
@@ -81,12 +129,16 @@ module nc_config_sync
     end else if (capture) begin
       config_loaded <= 1'b1;
       config_ack    <= req_sync;
+    end else if (capture_default) begin
+      config_loaded <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst_n && capture)
       spill_base <= config_hold;
+    else if (rst_n && capture_default)
+      spill_base <= SPILL_BASE_INIT;
   end
 
   // ------------------------------------------------------------------------

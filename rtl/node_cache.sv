@@ -145,6 +145,7 @@ module node_cache
     .config_req     (config_req),
     .config_hold    (config_hold),
     .apb_quiet      (apb_quiet),
+    .apb_preset_n   (apb_preset_n),
     .config_ack     (config_ack),
     .config_frozen  (config_frozen),
     .spill_base     (spill_base),
