@@ -62,7 +62,10 @@ The traversal pipeline must also be reset with ``rst_n``. It takes every
 response without back-pressure, returns each response credit with a pulse on
 ``rspN_credit`` (16 per port at reset), and keeps at most one FETCH or POP
 outstanding per ray. Software sets SPILL_BASE only while no ray holds spilled
-sectors, and keeps node data out of the 64 KB spill region.
+sectors. No node lies in a spill region in use since the last core reset
+(the 64 KB from any SPILL_BASE that the core has held since then), and node
+data changes only across a core reset, whose tag sweep invalidates the
+cache.
 
 4 Port Budgets
 ==============

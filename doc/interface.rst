@@ -14,7 +14,11 @@ ports and two response ports, and reaches the GPU's L2 through one request
 port and one fill port. An APB slave holds its configuration and status. All
 ports except the APB port are synchronous to ``clk``. Every input is sampled
 and every output is driven at the rising edge of its clock. In this document
-"edge" means a rising edge of ``clk`` unless ``apb_pclk`` is named.
+"edge" means a rising edge of ``clk`` unless ``apb_pclk`` is named. A bound
+of N edges or N ``apb_pclk`` cycles after an event is met when the new value
+is sampled at the port at the Nth edge after the edge of the event or
+earlier. A register read returns the value at the edge before the one at
+which it completes.
 
 A transfer on a valid/ready port takes place at an edge at which both valid
 and ready are high. Once valid is raised, the sender holds it and the payload
@@ -34,8 +38,8 @@ apb_pclk       in    1      APB clock, 10 ns, asynchronous to ``clk``
 apb_preset_n   in    1      APB reset, active low, asynchronous at the pin
 ============== ===== ====== =====================================================
 
-Both resets may be asserted and released at any time. Each is synchronized
-inside the block. What a reset of one domain alone does at the ports is given
+Both resets may be asserted and released at any time. ``rst_n`` is held low
+for at least four ``clk`` edges. Each is synchronized inside the block. What a reset of one domain alone does at the ports is given
 in section 9.
 
 3 Traversal Request Ports
@@ -62,9 +66,12 @@ The sender must keep these rules, and the block's behaviour is not specified
 where they are broken.
 
 * A ray has at most one FETCH or POP outstanding, from the edge at which it is
-  accepted to the edge at which its response is sampled.
-* No node pointer falls in the spill region, which is the 64 KB from
-  SPILL_BASE.
+  accepted to the edge at which its response is sampled. The ray's next FETCH
+  or POP can be accepted from the edge after the one at which its response is
+  sampled.
+* No node pointer falls in a spill region in use since the last core reset
+  (the 64 KB from any SPILL_BASE that the core has held since then). Node data
+  changes only across a core reset, whose tag sweep invalidates the cache.
 * SPILL_BASE is changed only while no ray holds spilled sectors and no stack
   operation is outstanding.
 
@@ -114,7 +121,7 @@ l2req_write    out   1      1 for a writeback of one sector, 0 for a read
 l2req_addr     out   47     sector address bits 51:5 (a read's sector bits are 0)
 l2req_mask     out   4      read: the sectors requested, write: 0
 l2req_id       out   6      read: the MSHR ID that its fill beats carry, write: 0
-l2req_data     out   256    write: the sector data, read: 0
+l2req_data     out   256    write: the sector data, byte 0 in bits 7:0, read: 0
 l2req_credit   in    1      a one-edge pulse returns one request credit
 ============== ===== ====== =====================================================
 
@@ -146,7 +153,7 @@ l2fill_valid   in    1      fill beat valid
 l2fill_ready   out   1      the block takes the beat, from a flip-flop
 l2fill_id      in    6      the ``l2req_id`` of the read
 l2fill_sector  in    2      the sector within the line
-l2fill_data    in    256    the sector data
+l2fill_data    in    256    the sector data, byte 0 in bits 7:0
 ============== ===== ====== =====================================================
 
 The port is valid/ready. ``l2fill_ready`` is high except during a core reset
@@ -204,12 +211,13 @@ apb_pready     out   1      the access completes
 apb_pslverr    out   1      the address is not mapped
 ============== ===== ====== =====================================================
 
-Reads and writes complete with no wait state, with two exceptions. A write to
-SPILL_BASE_LO or SPILL_BASE_HI while CONFIG_BUSY is 1 waits (``apb_pready``
-low) until CONFIG_BUSY returns to 0. Every access waits while the APB side is
-in reset (section 9.2). An access to an address not in the table below
-completes with ``apb_pslverr`` high, reads 0 and changes nothing. A write to a
-read-only field completes without error and changes nothing.
+Reads and writes complete with one wait state (``apb_pready`` is high in the
+second cycle of the access phase), with two exceptions that wait longer. A
+write to SPILL_BASE_LO or SPILL_BASE_HI while CONFIG_BUSY is 1 waits
+(``apb_pready`` low) until CONFIG_BUSY returns to 0. Every access waits while
+the APB side is in reset (section 9.2). An access to an address not in the
+table below completes with ``apb_pslverr`` high, reads 0 and changes nothing.
+A write to a read-only field completes without error and changes nothing.
 
 8.2 Registers
 -------------
@@ -236,14 +244,15 @@ Bits     Field            Access   Meaning
 16       CONFIG_BUSY      RO       a SPILL_BASE transfer to the core is in flight
 ======== ================ ======== =========================================================
 
-The default SPILL_BASE is 0x8_0000_0000. A write to either SPILL_BASE
-register sends the whole SPILL_BASE to the core and sets CONFIG_BUSY from the
-next ``apb_pclk`` edge until the core has taken it. While the core is out of
-reset this takes at most 6 ``apb_pclk`` cycles. SPILL_OVERFLOW is set at most
-8 ``apb_pclk`` cycles after the dropped PUSH is accepted, if no ray has a
-refill or spill outstanding. Further overflows while it is set change nothing.
-Writing 1 to bit 0 clears it, and OVERFLOW_RAY keeps its value until the next
-overflow sets bit 0 again.
+The default SPILL_BASE is 0x8_0000_0000. A write to either SPILL_BASE register
+sends the whole SPILL_BASE to the core and sets CONFIG_BUSY from the next
+``apb_pclk`` edge until the core has taken it. While the core is out of reset
+this takes at most 6 ``apb_pclk`` cycles. SPILL_OVERFLOW is set at most 8
+``apb_pclk`` cycles after the dropped PUSH is accepted, if no ray has a refill
+or spill outstanding. Further overflows while it is set change nothing. Of
+several overflows that occur before SPILL_OVERFLOW is set, OVERFLOW_RAY
+records the first. Writing 1 to bit 0 clears it, and OVERFLOW_RAY keeps its
+value until the next overflow sets bit 0 again.
 
 9 Reset of One Domain
 =====================
@@ -279,10 +288,11 @@ The core side of the block is not affected. Requests, responses, L2 traffic
 and credits go on without a pause, and the core keeps the SPILL_BASE that it
 had. At the APB port the reset behaves as follows.
 
-* While ``apb_preset_n`` is low, and for at most 8 ``apb_pclk`` edges after
-  the first edge at which it is high, the APB side is in reset and
-  ``apb_pready`` is low. An access started in that time completes once the
-  APB side leaves reset.
+* From the fourth ``apb_pclk`` edge at which ``apb_preset_n`` is low, and for
+  at most 8 ``apb_pclk`` edges after the first edge at which it is high, the
+  APB side is in reset and ``apb_pready`` is low. An access that completes
+  before that fourth edge is one made before the reset. An access started
+  while the APB side is in reset completes once it leaves reset.
 * On leaving reset the registers read their reset values, even though the core
   may still use another SPILL_BASE. The next SPILL_BASE write brings the two
   together again.

@@ -316,7 +316,7 @@ flip-flops. Credit outputs are one-cycle pulses that return one entry.
 Port                Dir   Width  Meaning
 =================== ===== ====== ====================================================================
 clk                 in    1      core clock
-rst_n               in    1      synchronized core reset, active low
+rst_n               in    1      synchronized core reset, active low, low for at least four cycles
 scan_en, scan_mode  in    1      scan shift enable, scan mode
 scan_in, scan_out   in/o  4      scan chains (output tied to 0 until stitched)
 bank_id             in    2      bank index, tied by the top, used only to rebuild writeback addresses
@@ -380,7 +380,7 @@ suffix 0 to 3 come from the bank of that number.
 =========================== ===== ====== ==============================================================
 Port                        Dir   Width  Meaning
 =========================== ===== ====== ==============================================================
-clk, rst_n                  in    1      core clock, synchronized core reset
+clk, rst_n                  in    1      core clock, synchronized core reset, low for at least four cycles
 scan_en, scan_mode          in    1      scan controls
 scan_in, scan_out           in/o  4      scan chains
 spill_base                  in    36     SPILL_BASE bits 51:16, held by the top
