@@ -191,10 +191,11 @@ other computed before. Every output of the harness is proven equal in every
 cycle, and so is the registered order of the heads to the frozen signal of
 the same name.
 
-Three files change behaviour or wiring on purpose and are not proven equal:
-``cache_bank.sv`` (the held tag write), ``ray_state.sv`` and
+Four files change behaviour or wiring on purpose and are not proven equal:
+``cache_bank.sv`` (the held tag write), ``nc_config_sync.sv`` (the
+SPILL_BASE that the core takes when it leaves reset), ``ray_state.sv`` and
 ``node_cache.sv`` (``MSHR_ENTRIES``, and in the top the wiring of the next
-heads). Each must differ from the frozen file by exactly the changed lines
+heads and of the APB reset pin to the configuration crossing). Each must differ from the frozen file by exactly the changed lines
 recorded in ``tests/cases/rtl_changes``, which ``git diff -U0`` against the
 frozen commit wrote, so that no other edit can enter them unseen. Their
 function is left to the bench, which runs in full on the changed RTL. The

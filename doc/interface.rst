@@ -39,7 +39,9 @@ apb_preset_n   in    1      APB reset, active low, asynchronous at the pin
 ============== ===== ====== =====================================================
 
 Both resets may be asserted and released at any time. ``rst_n`` is held low
-for at least four ``clk`` edges. Each is synchronized inside the block. What a reset of one domain alone does at the ports is given
+for at least four ``clk`` edges, and ``apb_preset_n`` is held low across at
+least one ``apb_pclk`` edge. Both are low at power-on. Each is synchronized
+inside the block. What a reset of one domain alone does at the ports is given
 in section 9.
 
 3 Traversal Request Ports
@@ -280,6 +282,10 @@ behaves as follows.
   core takes the SPILL_BASE that the APB registers hold when it leaves reset.
   A SPILL_BASE write made during the reset is in force when the core accepts
   its first request, and CONFIG_BUSY may stay 1 until then.
+* When the two resets overlap, and at power-on in either order of release,
+  the core holds the SPILL_BASE that the registers read once both resets
+  have ended: the default, or a value written since the APB side left its
+  reset.
 
 9.2 APB Reset Alone
 -------------------

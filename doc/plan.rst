@@ -486,19 +486,26 @@ and every credit counter, and leaves the APB registers as they are. The SRAMs
 have no reset. After the release, each bank writes every tag word with tag 0
 and no valid or dirty bit in 32 cycles, and ``trv*_ready`` and
 ``l2fill_ready`` stay low until all four banks report ``sweep_done``. The core
-then takes the configuration currently held in the APB registers before it
-accepts a request. The L2 slice and the traversal pipeline are reset with
+then takes its configuration before it accepts a request. The L2 slice and the traversal pipeline are reset with
 ``rst_n``, as for any credit link, so no transfer or credit is in flight
 across a core reset.
 
 An APB reset alone returns the APB registers to their defaults while the core
 keeps running on its last configuration. On reset the APB side loads its
 request toggle from the synchronized acknowledge, so the reset itself starts
-no transfer. The APB reset is also synchronized into the core domain. While it
-is asserted, the core ignores changes of the request toggle, and the APB side
-stays in reset until its request toggle equals the settled acknowledge. A write
-completed just before the reset therefore reaches the core whole or not at
-all, and the defaults never reach it.
+no transfer, and it stays in reset until its request toggle equals the
+settled acknowledge.
+
+The APB reset pin is also synchronized into the core domain. The core trusts
+the APB side's held copy and request toggle only once the pin has been low
+and the APB side has since been in reset and left it. Since both resets are
+low at power-on, neither the power-up state nor a core reset can make the
+APB side trusted. When the core leaves reset, it takes the held copy from a
+trusted APB side, and otherwise the default SPILL_BASE at once, which is
+what an APB side in reset holds or will hold. The core ignores changes of
+the request toggle while the APB side is not trusted. A write completed just
+before an APB reset alone therefore reaches the core whole or not at all,
+and the defaults never reach it.
 
 10 Modes and Scan
 =================
@@ -904,8 +911,16 @@ Module                            Change                                        
                                                                                    48, and 24 is the nearest value. Every bench
                                                                                    run meets its target at 24 (Node Cache
                                                                                    Runs, r19).
+``nc_config_sync``                The core synchronizes the APB reset pin (wired   With ``rst_n`` released before the APB
+                                  in ``node_cache``). When it leaves reset it      reset had acted, the core took the unreset
+                                  takes the default SPILL_BASE unless the APB      held copy of the APB side and spilled to a
+                                  side has been through its reset and left it,     power-up address. With the APB reset low,
+                                  and only then the held copy. A request toggle    ready waited for it, beyond the 40 edges of
+                                  is taken only from such an APB side.             the Node Cache Interface, section 9.1
+                                                                                   (Node Cache Runs, r24).
 ================================= ================================================ ===========================================
 
-The bank change and ``MSHR_ENTRIES`` alter behaviour, so they are not proven
-equal to the frozen modules. Each changed file must differ from the frozen
-one by exactly the lines recorded for it (``tests/cases/rtl_changes``).
+The bank change, the configuration crossing and ``MSHR_ENTRIES`` alter
+behaviour, so they are not proven equal to the frozen modules. Each changed
+file must differ from the frozen one by exactly the lines recorded for it
+(``tests/cases/rtl_changes``).

@@ -13,7 +13,7 @@ cases=tests/cases/rtl_changes
 # so each must differ from the frozen file by exactly the lines recorded
 # for it in the cases folder.
 proven=(rtl/nc_rsp_arbiter.sv rtl/nc_port_in.sv rtl/nc_dispatch.sv)
-recorded=(rtl/cache_bank.sv rtl/node_cache.sv rtl/ray_state.sv)
+recorded=(rtl/cache_bank.sv rtl/nc_config_sync.sv rtl/node_cache.sv rtl/ray_state.sv)
 changed=("${proven[@]}" "${recorded[@]}")
 
 command -v yosys > /dev/null || { echo "prove_rtl_changes: FAIL, yosys not found"; exit 1; }
