@@ -84,7 +84,9 @@
       "+test=apb_reset",
       "+test=registers",
       "+test=short_resets",
-      "+test=replacement +watchdog=200000"
+      "+test=replacement +watchdog=200000",
+      "+test=reset_order +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=reset_overlap +verilator+rand+reset+2 +verilator+seed+23"
     ],
     "timescale": "1ns/1ps"
   },

@@ -31,10 +31,16 @@ module node_cache_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
-  // APB clock starts off the core clock's grid
+  // APB clock starts off the core clock's grid, and stops low while
+  // apb_clock_on is clear
+  bit apb_clock_on = 1;
+
   initial begin
     #3.3;
-    forever #(apb_period_ns / 2.0) apb_pclk = ~apb_pclk;
+    forever begin
+      #(apb_period_ns / 2.0);
+      apb_pclk = apb_clock_on ? ~apb_pclk : 1'b0;
+    end
   end
 
   always @(posedge clk)
@@ -485,11 +491,11 @@ module node_cache_tb;
   // edge at which rst_n is high.
   localparam int READY_LIMIT = 40;
 
-  task automatic wait_ready();
+  task automatic wait_ready(int patience = 4 * READY_LIMIT);
     int edges;
     edges = 0;
     tick();
-    while (!trv0_ready && edges < 4 * READY_LIMIT) begin
+    while (!trv0_ready && edges < patience) begin
       if (l2fill_ready)
         report_error("fill ready rose before traversal ready");
       tick();
@@ -2144,6 +2150,250 @@ module node_cache_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Runs: order of the two resets
+  // --------------------------------------------------------------------------
+
+  // Edges that a late ready is waited for, so that each case reports its
+  // own delay instead of ending the run
+  localparam int RESET_PATIENCE = 600;
+
+  // writebacks in order, as sector addresses
+  logic [46:0] writeback_sectors [$];
+
+  always @(posedge clk)
+    if (rst_n && l2req_valid && l2req_ready && l2req_write)
+      writeback_sectors.push_back(l2req_addr);
+
+  int evict_tag = 60;
+
+  task automatic read_spill_base(output logic [51:0] base);
+    logic [31:0] low;
+    logic [31:0] high;
+    logic        error;
+    u_apb.read(REG_SPILL_BASE_LO, low, error);
+    u_apb.read(REG_SPILL_BASE_HI, high, error);
+    base = {high[19:0], low[31:16], 16'd0};
+  endtask
+
+  // The registers must read the default, and the core must spill to what
+  // they read.
+  task automatic expect_default_base(int ray);
+    logic [51:0] base;
+    read_spill_base(base);
+    if (base != SPILL_BASE_RESET)
+      report_error($sformatf("SPILL_BASE reads %h after the resets, expected the default %h",
+                             base, SPILL_BASE_RESET));
+    spill_check(ray, base);
+  endtask
+
+  // Nine PUSHes spill the ray's bottom sector at depth 0. Six lines of
+  // other tags in its bank and set then evict it, and the writeback must go
+  // to base + ray x 32.
+  task automatic spill_check(int ray, logic [51:0] base);
+    logic [51:0] address;
+    int          first;
+    int          waited;
+    bit          found;
+
+    core_spill_base = base;
+    address = base + 52'(ray) * 52'd32;
+    push_series(ray, STACK_DEPTH + 1);
+    wait_all();
+    wait_cycles(20);
+
+    first = writeback_sectors.size();
+    for (int tag = 0; tag < 6; tag++)
+      fetch_wait((ray + 1 + tag) % RAYS,
+                 thrash_line(int'(address[8:7]), int'(address[13:9]), evict_tag + tag));
+    evict_tag += 6;
+
+    found = 0;
+    waited = 0;
+    while (!found && waited < 200) begin
+      for (int index = first; index < writeback_sectors.size(); index++)
+        if (writeback_sectors[index] == address[51:5])
+          found = 1;
+      tick();
+      waited++;
+    end
+    if (!found)
+      report_error($sformatf("spill of ray %0d not written back at %h (%0d other writebacks)",
+                             ray, address, writeback_sectors.size() - first));
+    pop_all(ray, ray);
+  endtask
+
+  // The first request is offered while the core is in reset and must be
+  // taken at the ready edge.
+  task automatic first_fetch(int ray, int line);
+    send(ray, OP_FETCH, {12'd0, cold_line(line)});
+    wait_ready(RESET_PATIENCE);
+    wait_ray(ray);
+    if (u_checker.first_accept_edge != u_checker.first_ready_edge)
+      report_error($sformatf("first request taken at edge %0d, ready rose at edge %0d",
+                             u_checker.first_accept_edge, u_checker.first_ready_edge));
+  endtask
+
+  // Both resets low together, the core reset released after eight edges
+  // and the APB reset ten APB cycles later. At power-on both are already
+  // low. With clock_late, apb_pclk stops with the resets and starts only
+  // once the core has left reset and served a request, so the APB side's
+  // own flip-flops keep whatever they held.
+  task automatic core_released_first(bit at_power_on, bit clock_late, int line);
+    if (!at_power_on) begin
+      @(posedge clk);
+      #(period_ns * 0.3);
+    end
+    if (clock_late)
+      apb_clock_on = 0;
+    rst_n = 0;
+    apb_preset_n = 0;
+    clear_requests();
+    repeat (8) @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1;
+
+    if (clock_late) begin
+      first_fetch(0, line);
+      apb_clock_on = 1;
+      repeat (10) @(posedge apb_pclk);
+      #(apb_period_ns * 0.35);
+      apb_preset_n = 1;
+    end else begin
+      fork
+        first_fetch(0, line);
+        begin
+          repeat (10) @(posedge apb_pclk);
+          #(apb_period_ns * 0.35);
+          apb_preset_n = 1;
+        end
+      join
+    end
+  endtask
+
+  // Power-on with the core reset released first, then the same order from
+  // three held states: the APB side holds a written SPILL_BASE, its quiet
+  // flag is clear and its request toggle stands where the last write left
+  // it. Every second case stops apb_pclk during the resets.
+  task automatic test_reset_order();
+    logic [51:0] patterns [3] = '{52'h2_A7F4_7B69_0000, 52'hF_FFFF_FFFF_0000, 52'h0};
+
+    core_released_first(1, 0, 910);
+    expect_default_base(37);
+
+    for (int step = 0; step < 3; step++) begin
+      write_spill_base(patterns[step]);
+      wait_config_idle();
+      spill_check(60 + step, patterns[step]);
+      core_released_first(0, step != 1, 920 + step);
+      expect_default_base(90 + step);
+    end
+    drain();
+  endtask
+
+  // An APB reset pulse of one to four APB cycles that spans the release of
+  // the core reset
+  task automatic pulse_across_release(int cycles, int line);
+    fork
+      begin
+        core_reset(8);
+        first_fetch(0, line);
+      end
+      begin
+        repeat (6) @(posedge clk);
+        #(period_ns * 0.5);
+        apb_preset_n = 0;
+        repeat (cycles) @(posedge apb_pclk);
+        #(apb_period_ns * 0.4);
+        apb_preset_n = 1;
+      end
+    join
+  endtask
+
+  // Power-on with apb_pclk started only after the core has left reset, a
+  // core reset inside a long APB reset, short APB pulses across the core's
+  // release, and the cases in which the core must take the registers'
+  // value: an APB reset that ended before the core's, a core reset alone
+  // with a write during it, and an APB reset alone.
+  task automatic test_reset_overlap();
+    logic [51:0] base;
+
+    core_released_first(1, 1, 930);
+    expect_default_base(41);
+
+    // core reset three APB cycles into an APB reset that lasts 300 edges
+    // past it; the core spills to the default while the APB side is in reset
+    write_spill_base(52'h3_0000_0000);
+    wait_config_idle();
+    @(posedge apb_pclk);
+    #(apb_period_ns * 0.35);
+    apb_preset_n = 0;
+    repeat (3) @(posedge apb_pclk);
+    fork
+      begin
+        core_reset(8);
+        first_fetch(0, 940);
+        spill_check(42, SPILL_BASE_RESET);
+      end
+      begin
+        repeat (300) @(posedge clk);
+        apb_preset_n = 1;
+      end
+    join
+    expect_default_base(43);
+    write_spill_base(52'h4_5600_0000);
+    wait_config_idle();
+    spill_check(44, 52'h4_5600_0000);
+
+    for (int cycles = 1; cycles <= 4; cycles++) begin
+      write_spill_base(52'h1_0000_0000 * 52'(cycles) + 52'h0_0A00_0000);
+      wait_config_idle();
+      pulse_across_release(cycles, 950 + cycles);
+      expect_default_base(44 + cycles);
+    end
+
+    // APB reset released and over before the core's: a write then made
+    // during the core reset is in force
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 0;
+    apb_preset_n = 0;
+    clear_requests();
+    repeat (3) @(posedge apb_pclk);
+    #1;
+    apb_preset_n = 1;
+    u_apb.read_expect(REG_SPILL_BASE_HI, 32'h0000_0008);
+    write_spill_base(52'h5_4320_0000);
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1;
+    first_fetch(0, 960);
+    read_spill_base(base);
+    if (base != 52'h5_4320_0000)
+      report_error($sformatf("SPILL_BASE reads %h, expected %h", base, 52'h5_4320_0000));
+    spill_check(50, base);
+
+    // core reset alone, with a write during it
+    fork
+      core_reset(40);
+      begin
+        repeat (4) @(posedge clk);
+        write_spill_base(52'h6_7800_0000);
+      end
+    join
+    first_fetch(0, 970);
+    spill_check(51, 52'h6_7800_0000);
+
+    // APB reset alone: the core keeps its base until the next write
+    apb_reset(3);
+    u_apb.read_expect(REG_SPILL_BASE_HI, 32'h0000_0008);
+    spill_check(52, 52'h6_7800_0000);
+    write_spill_base(52'h7_9AB0_0000);
+    wait_config_idle();
+    spill_check(53, 52'h7_9AB0_0000);
+    drain();
+  endtask
+
+  // --------------------------------------------------------------------------
   // Sequencer and watchdog
   // --------------------------------------------------------------------------
 
@@ -2166,7 +2416,8 @@ module node_cache_tb;
       random_target[ray] = 20;
     end
     #0;
-    power_on();
+    if (test_name != "reset_order" && test_name != "reset_overlap")
+      power_on();
     case (test_name)
       "workload":   test_workload();
       "latency":    test_latency();
@@ -2178,6 +2429,8 @@ module node_cache_tb;
       "registers":  test_registers();
       "short_resets": test_short_resets();
       "replacement":  test_replacement();
+      "reset_order":  test_reset_order();
+      "reset_overlap": test_reset_overlap();
       default:      report_error($sformatf("unknown test %s", test_name));
     endcase
     finish();
