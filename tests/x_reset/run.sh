@@ -2,7 +2,8 @@
 # ============================================================================
 # run.sh : four-state reset check of node_cache
 # ============================================================================
-# Extra arguments go to the simulator, for example +reset_edges=0.
+# Both release orders are simulated. Extra arguments go to the simulator,
+# for example +reset_edges=0.
 
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -10,15 +11,24 @@ out=${X_RESET_OUT:-$root/build/checks/x_reset}
 mkdir -p "$out"
 cd "$root" || exit 1
 
-tools/four_state_sim.sh tests/x_reset/files.f x_reset_tb "$out/x_reset.log" "$@"
-status=$?
-tail -n 20 "$out/x_reset.log"
+failed=0
+for order in apb_first core_first; do
+  log=$out/x_reset_$order.log
+  tools/four_state_sim.sh tests/x_reset/files.f x_reset_tb "$log" +order=$order "$@"
+  status=$?
+  echo "--- $order"
+  tail -n 20 "$log"
 
-if [ $status -ne 0 ]; then
-  echo "x_reset: FAIL (simulator exit $status)"
-  exit 1
-fi
-if ! grep -q "^x_reset: 0 unknown samples" "$out/x_reset.log"; then
+  if [ $status -ne 0 ]; then
+    echo "x_reset $order: FAIL (simulator exit $status)"
+    failed=1
+  elif ! grep -q "^x_reset: 0 unknown samples" "$log"; then
+    echo "x_reset $order: FAIL"
+    failed=1
+  fi
+done
+
+if [ $failed -ne 0 ]; then
   echo "x_reset: FAIL"
   exit 1
 fi

@@ -11,19 +11,22 @@ module x_reset_tb;
   // Clocks and resets
   // --------------------------------------------------------------------------
 
-  // Both resets are applied together, and the core reset is released after
-  // the APB reset, as at power-on. A core reset that ends before the APB
-  // reset has frozen the configuration crossing leaves its acknowledge
-  // unknown. +reset_edges=N sets the core reset's length in clk edges.
+  // Both resets are applied together. With +order=apb_first the APB reset
+  // is released first and the core reset after +reset_edges=N clk edges.
+  // With +order=core_first the core reset is released after eight edges,
+  // while the APB side is still in reset, and the APB reset ten APB cycles
+  // later, and each side is judged from its own release.
   real         period_ns     = 1.067;
   real         apb_period_ns = 10.0;
   int          reset_edges   = 80;
+  string       order         = "apb_first";
   logic        clk           = 0;
   logic        apb_pclk      = 0;
   logic        rst_n;
   logic        apb_preset_n;
   int unsigned unknowns      = 0;
   bit          checking      = 0;
+  bit          apb_checking  = 0;
 
   initial forever #(period_ns / 2.0) clk = ~clk;
 
@@ -135,7 +138,7 @@ module x_reset_tb;
     end
 
   always @(negedge apb_pclk)
-    if (checking && $isunknown(apb_controls)) begin
+    if (apb_checking && $isunknown(apb_controls)) begin
       unknowns++;
       if (unknowns <= 8)
         $error("APB control outputs unknown at %0t: %b", $time, apb_controls);
@@ -221,10 +224,18 @@ module x_reset_tb;
   // Sequence
   // --------------------------------------------------------------------------
 
-  initial begin
+  task automatic read_id();
     logic [31:0] data;
+    apb_read(REG_ID, data);
+    if (data !== ID_VALUE)
+      $error("ID read %h after reset", data);
+  endtask
 
+  initial begin
     void'($value$plusargs("reset_edges=%d", reset_edges));
+    void'($value$plusargs("order=%s", order));
+    if (order != "apb_first" && order != "core_first")
+      $fatal(1, "unknown order %s", order);
 
     // inputs known, state unknown
     rst_n = 1;
@@ -232,28 +243,44 @@ module x_reset_tb;
     #(2.2 * apb_period_ns);
     rst_n = 0;
     apb_preset_n = 0;
-    fork
-      begin
-        repeat (8) @(posedge apb_pclk);
-        #(apb_period_ns * 0.3);
-        apb_preset_n = 1;
-      end
-      begin
-        repeat (reset_edges) @(posedge clk);
-        #(period_ns * 0.3);
-        rst_n = 1;
-      end
-    join
-    checking = 1;
 
-    fork
-      fetch_node();
-      begin
-        apb_read(REG_ID, data);
-        if (data !== ID_VALUE)
-          $error("ID read %h after reset", data);
-      end
-    join
+    if (order == "apb_first") begin
+      fork
+        begin
+          repeat (8) @(posedge apb_pclk);
+          #(apb_period_ns * 0.3);
+          apb_preset_n = 1;
+        end
+        begin
+          repeat (reset_edges) @(posedge clk);
+          #(period_ns * 0.3);
+          rst_n = 1;
+        end
+      join
+      checking = 1;
+      apb_checking = 1;
+      fork
+        fetch_node();
+        read_id();
+      join
+    end else begin
+      fork
+        begin
+          repeat (8) @(posedge clk);
+          #(period_ns * 0.3);
+          rst_n = 1;
+          checking = 1;
+          fetch_node();
+        end
+        begin
+          repeat (10) @(posedge apb_pclk);
+          #(apb_period_ns * 0.3);
+          apb_preset_n = 1;
+          apb_checking = 1;
+          read_id();
+        end
+      join
+    end
     repeat (20) @(posedge clk);
 
     if (unknowns != 0)
