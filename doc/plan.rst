@@ -503,7 +503,9 @@ low at power-on, neither the power-up state nor a core reset can make the
 APB side trusted. When the core leaves reset, it takes the held copy from a
 trusted APB side, and otherwise the default SPILL_BASE at once, which is
 what an APB side in reset holds or will hold. The core ignores changes of
-the request toggle while the APB side is not trusted. A write completed just
+the request toggle while the APB side is not trusted, and through its own
+reset it then holds the acknowledge at 0, which the APB side takes over when
+it leaves reset. A write completed just
 before an APB reset alone therefore reaches the core whole or not at all,
 and the defaults never reach it.
 

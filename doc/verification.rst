@@ -339,25 +339,24 @@ The five survivors cannot be shown at the block's ports.
 --------------------
 
 ``tests/x_reset/run.sh`` runs its own bench in the simulator in four states
-from an unknown start. Both resets are applied together for 80 ns and the
-APB reset is released first. A second simulation (``+order=core_first``)
-releases the core reset after eight edges and the APB reset ten APB cycles
-later, and judges each side from its own release. From the release on, the
-bench samples every control output (``trv*_ready``, ``rsp*_valid``,
-``rsp*_pop``, ``rsp*_empty``, ``l2req_valid``, ``l2req_write``,
-``l2fill_ready``, ``apb_pready`` and ``apb_pslverr``) on each falling edge of
-its clock. It then sends a FETCH at
-the first ready edge, returns its two fill beats, checks the node, and reads
-the ID register. The script fails on any unknown sample, any ``$error`` and
-any simulator error.
+from an unknown start. Both resets are applied together for 80 ns and the APB
+reset is released first. A second simulation (``+order=core_first``) releases
+the core reset after eight edges and the APB reset ten APB cycles later, and
+judges each side from its own release. From the release on, the bench samples
+every control output (``trv*_ready``, ``rsp*_valid``, ``rsp*_pop``,
+``rsp*_empty``, ``l2req_valid``, ``l2req_write``, ``l2fill_ready``,
+``apb_pready`` and ``apb_pslverr``) on each falling edge of its clock. It then
+sends a FETCH at the first ready edge, returns its two fill beats, checks the
+node, and reads the ID register. The script fails on any unknown sample, any
+``$error`` and any simulator error.
 
-The ``apb_first`` order passes with no unknown sample. The ``core_first``
-order has no unknown sample either, but fails on its ID read (section 4). The
-check was seen to fail on a bad input:
-with ``+reset_edges=0`` the core reset falls and rises between two clock
-edges, so no flip-flop is reset, and the bench reports the core control
-outputs unknown from the first sample on (``xx00xxxxxxx00``) and ends at its
-watchdog.
+Both orders pass with no unknown sample. The check was seen to fail on bad
+inputs. With a core that lets its configuration acknowledge follow an
+untrusted APB side through its reset, the ``core_first`` order ends with an
+unknown acknowledge, and its ID read gets no ``apb_pready``. With
+``+reset_edges=0`` the core reset falls and rises between two clock edges, so
+no flip-flop is reset, and the bench reports the core control outputs unknown
+from the first sample on (``xx00xxxxxxx00``) and ends at its watchdog.
 
 3.6 Fetch Rate on the Netlists
 ------------------------------
@@ -390,11 +389,6 @@ The following behaviour is not checked, or is checked only in part.
 * The four-edge core reset that failed once at ``df4049e`` (section 3.1). It
   passes at ``645ca2e`` in the ``core_reset`` and ``short_resets`` runs, but
   its cause was not found, so a traffic phase that shows it may remain.
-* The core reset released while the APB side is in reset, in four-state
-  simulation. The core takes the default SPILL_BASE and serves requests, but
-  its configuration acknowledge stays unknown, so the APB side never leaves
-  its quiet state and the first APB access gets no ``apb_pready``. The
-  ``core_first`` order of the four-state check fails for this reason.
 * Scan shift and the scan chains, which the project's scan simulation covers.
 * Values of ``MSHR_ENTRIES`` other than 24 in the sign-off runs, because the
   bench overrides no parameter. The runs made once at 32 and 48 in a copy of

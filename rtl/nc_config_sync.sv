@@ -120,12 +120,14 @@ module nc_config_sync
   assign capture         = apb_trusted & ~frozen & (~config_loaded | (req_sync != config_ack));
   assign capture_default = ~apb_trusted & ~config_loaded;
 
-  // During a core reset the acknowledge follows the request, so a write made
-  // meanwhile completes, and the capture after the reset takes its value.
+  // During a core reset the acknowledge follows the request of a trusted APB
+  // side, so a write made meanwhile completes, and the capture after the
+  // reset takes its value. Otherwise it is held at 0, a known value that the
+  // APB side takes over when it leaves its own reset.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       config_loaded <= 1'b0;
-      config_ack    <= frozen ? 1'b0 : req_sync;
+      config_ack    <= (frozen || !apb_trusted) ? 1'b0 : req_sync;
     end else if (capture) begin
       config_loaded <= 1'b1;
       config_ack    <= req_sync;

@@ -96,7 +96,7 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 scheme = "reset"
 from   = ["rst_n", "apb_preset_n"]
 modes  = ["func"]
-reason = "asynchronous reset pins, each taken through a two-flop synchronizer in its own domain and distributed as a synchronous reset"
+reason = "asynchronous reset pins, each taken through a two-flop synchronizer in its own domain and distributed as a synchronous reset; apb_preset_n also enters a two-flop synchronizer in the core, which tells the configuration capture that the APB side is or may be in reset"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -111,7 +111,7 @@ reason = "configuration acknowledge, freeze flag and status toggle from the core
 [[crossing]]
 scheme = "qualified"
 from   = ["u_apb_regs.config_hold"]
-reason = "SPILL_BASE is held in the APB domain and captured by the core only while the synchronized request toggle differs from the acknowledge"
+reason = "SPILL_BASE is held in the APB domain and captured by the core when it leaves reset or while the synchronized request toggle differs from the acknowledge, both only once the synchronized APB reset pin and quiet flag show that the APB side has been through its reset"
 
 [[crossing]]
 scheme = "qualified"
