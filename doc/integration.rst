@@ -103,6 +103,11 @@ SDC                  constraints of ``func`` and ``shift``
 pin order            pin names and positions per edge
 ==================== ==============================================================
 
+The SDC files are written by the timer from each level's final database with
+the clock tree built, and source no other file. Their port delays count from
+the clock arrival at one named register clock pin (``-reference_pin``), the
+register nearest the mean clock arrival at the registers at SS and FF.
+
 The SRAM macros have only a typical Liberty view. Timing of paths through a
 macro at SS and FF, in the block's own sign-off and in its Liberty views,
 therefore rests on a derated typical model and is an estimate.

@@ -76,6 +76,31 @@ $(eval $(call stamp_rule,$(ECO_OUT)/stamps/gds,$(ECO_OUT)/node_cache/6_final.odb
 gds-eco: $(ECO_OUT)/node_cache/final.gds
 
 # ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+# Each mode's constraints are written by the timer from the final database,
+# with the clock tree built, so that no delay depends on the sign-off's
+# procedures. Both corners are loaded, so that the register that the port
+# delays count from is near the mean clock arrival at both.
+
+# $(1) revision, $(2) level, $(3) database, $(4) mode, $(5) SDC
+handoff_sdc_env = LEVEL=$(2) HANDOFF_MODE=$(4) HANDOFF_OUT=$(HANDOFF_DIR)/$(1) HANDOFF_DB=$(3) SDC=$(5) \
+    HANDOFF_SLOW_LIBS="$(call handoff_libs,$(2),slow)" HANDOFF_FAST_LIBS="$(call handoff_libs,$(2),fast)"
+
+# $(1) revision, $(2) level, $(3) database, $(4) mode, $(5) SDC
+define handoff_sdc_rules
+$(HANDOFF_DIR)/$(1)/$(2)_$(4).sdc: $(HANDOFF_DIR)/stamps/$(1)_$(2)_$(4)_sdc
+	@mkdir -p $(HANDOFF_DIR)/$(1) $(HANDOFF_DIR)/logs
+	$$(call handoff_sdc_env,$(1),$(2),$(3),$(4),$(5)) $$(PNR_RUN) -log $(HANDOFF_DIR)/logs/$(1)_$(2)_$(4)_sdc.log \
+	    flow/handoff_sdc.tcl > /dev/null 2>&1 || { tail -30 $(HANDOFF_DIR)/logs/$(1)_$(2)_$(4)_sdc.log; false; }
+	$$(PNR_CHECK) $(HANDOFF_DIR)/logs/$(1)_$(2)_$(4)_sdc.log
+	@test -s $$@
+
+$$(eval $$(call stamp_rule,$(HANDOFF_DIR)/stamps/$(1)_$(2)_$(4)_sdc,$(3) $(5) flow/handoff_sdc.tcl $$(PARASITICS_HOOK) $$(OPTIONS_HOOK) \
+    $$(call handoff_libs,$(2),slow) $$(call handoff_libs,$(2),fast),$$(call handoff_sdc_env,$(1),$(2),$(3),$(4),$(5))))
+endef
+
+# ----------------------------------------------------------------------------
 # Layouts, abstracts, constraints and pin order
 # ----------------------------------------------------------------------------
 # The GDS files are links to the build's own. The pin order is read from
@@ -87,13 +112,8 @@ $(HANDOFF_DIR)/$(1)/$(2).gds: $(3)/final.gds
 	@mkdir -p $$(@D)
 	ln -sf $$(abspath $$<) $$@
 
-$(HANDOFF_DIR)/$(1)/$(2)_func.sdc: $(4)
-	@mkdir -p $$(@D)
-	cp $$< $$@
-
-$(HANDOFF_DIR)/$(1)/$(2)_shift.sdc: $(SDC_DIR)/$(2)_shift.sdc
-	@mkdir -p $$(@D)
-	cp $$< $$@
+$$(eval $$(call handoff_sdc_rules,$(1),$(2),$(3)/6_final.odb,func,$(4)))
+$$(eval $$(call handoff_sdc_rules,$(1),$(2),$(3)/6_final.odb,shift,$(SDC_DIR)/$(2)_shift.sdc))
 
 $(HANDOFF_DIR)/$(1)/$(2).pins: $(3)/6_final.odb scripts/pin_order.py
 	@mkdir -p $$(@D)
@@ -129,6 +149,31 @@ handoff-pins-doc: $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF_DIR)/$(revis
 	$(foreach revision,$(HANDOFF_REVISIONS),cp $(HANDOFF_DIR)/$(revision)/node_cache.pins doc/pins/node_cache_$(revision).pins;)
 
 # ----------------------------------------------------------------------------
+# Delivered constraints in a plain timer
+# ----------------------------------------------------------------------------
+# Each SDC is read with the delivered netlist and libraries of its level, in
+# a session that refuses source. The check reads what the folder holds and
+# builds nothing, so a missing view fails it.
+
+# $(1) revision, $(2) level
+handoff_check_libs = $(CELL_LIBS_slow) $(if $(filter node_cache,$(2)),\
+    $(foreach p,$(PARTITIONS),$(HANDOFF_DIR)/$(1)/$(p)_slow.lib),$(MACRO_LIBS_$(2)))
+
+# $(1) revision, $(2) level
+define handoff_sdc_check_rules
+handoff-sdc-check-$(1)-$(2):
+	python3 scripts/check_handoff_sdc.py --top $(2) --netlist $(HANDOFF_DIR)/$(1)/$(2).v \
+	    --libs $$(call handoff_check_libs,$(1),$(2)) --sdc $(foreach mode,func shift,$(HANDOFF_DIR)/$(1)/$(2)_$(mode).sdc)
+
+.PHONY: handoff-sdc-check-$(1)-$(2)
+endef
+
+$(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(LEVELS),\
+    $(eval $(call handoff_sdc_check_rules,$(revision),$(level)))))
+
+handoff-sdc-check: $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(LEVELS),handoff-sdc-check-$(revision)-$(level)))
+
+# ----------------------------------------------------------------------------
 # Equivalence of the ECO
 # ----------------------------------------------------------------------------
 # The ECO's netlist is proved against the frozen RTL, with the base's
@@ -137,4 +182,4 @@ eq-eco: $(ECO_OUT)/node_cache/6_final.odb
 	$(call EQUIV_ENV,node_cache) BUILD_DIR=$(ECO_OUT) SYNTH_DIR=$(ECO_BASE)/node_cache/synth \
 	    $(EQUIV_RUN) node_cache $(ECO_OUT)/node_cache/6_final.v
 
-.PHONY: handoff handoff-base handoff-eco handoff-pins-doc gds-eco eq-eco
+.PHONY: handoff handoff-base handoff-eco handoff-pins-doc handoff-sdc-check gds-eco eq-eco
