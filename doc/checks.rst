@@ -9,7 +9,8 @@ The sign-off command judges timing, layout, logic and function. The scripts in
 ``scripts/`` cover the targets that it does not measure. Each prints its
 figures, ends with a non-zero exit code on a miss, and fails when an input is
 missing or cannot be read. They use the Python standard library, and
-``check_eco_budget.py`` also runs the timer in batch mode.
+``check_eco_budget.py`` and ``check_handoff_sdc.py`` also run the timer in
+batch mode.
 ``scan_shift.py`` builds its simulation in Verilator, and ``flat_timing.tcl``
 runs in the timer of the layout tool.
 
@@ -42,6 +43,8 @@ Script                     Holds                                            Targ
 ``compare_eco.py``         instances added, moved, resized and removed by   at most 8% of the top's and 1%
                            the ECO, against the base (fill, tap, decap and  of each partition's added or
                            end cap cells left out)                          moved
+``check_handoff_sdc.py``   each hand-off SDC read by a plain timer with     no message, no ``source``
+                           the hand-off netlist and libraries               line, port delays read
 =========================  ===============================================  ==============================
 
 At the top, the pin edges are those of the plan: ``trv*`` and ``rsp*`` on the
@@ -87,6 +90,9 @@ Script                     Input                                              Re
 ``prove_rtl_changes.sh``   ``MSHR_ENTRIES`` of ``ray_state`` set to 28        other lines than the recorded ones, FAIL,
                                                                               exit 1
 ``prove_rtl_changes.sh``   the recorded change of ``cache_bank.sv`` removed   no recorded change, FAIL, exit 1
+``check_handoff_sdc.py``   the constraints copied as they are, which source   ``source`` on line 50 (bank) and 43 (top),
+                           the sign-off command's procedures                  FAIL, exit 1
+``check_handoff_sdc.py``   a hand-off without the ECO's netlist               FAIL (not found), exit 1
 ``compare_eco.py``         a top of 200 instances with 17 added or moved      8.5%, FAIL; a partition at 1.5%, FAIL; a
                            (``tests/cases/compare_eco``, run by CI)           missing ECO layout, FAIL
 =========================  =================================================  ==============================================
