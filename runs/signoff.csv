@@ -17,19 +17,19 @@ cache_bank,wire_length_um,272083
 node_cache,bench_fetch_rate,1.748
 node_cache,bench_hit_latency,8
 node_cache,bench_reissue_latency,4
-node_cache,cell_area_um2,7339.97
+node_cache,cell_area_um2,7755.99
 node_cache,core_area_um2,182008
 node_cache,die_area_um2,341915
-node_cache,excepted_endpoints,204
+node_cache,excepted_endpoints,208
 node_cache,exceptions,16
-node_cache,hold_slack_ns,0.009508
+node_cache,hold_slack_ns,0.009621
 node_cache,max_delays_ns,1.067
 node_cache,period_ns,1.067
-node_cache,power_mw,268.243
-node_cache,setup_slack_ns,0.057638
-node_cache,synth_cells,21098
-node_cache,timed_endpoints,41364
-node_cache,wire_length_um,2.38939e+06
+node_cache,power_mw,269.574
+node_cache,setup_slack_ns,0.032192
+node_cache,synth_cells,21022
+node_cache,timed_endpoints,41380
+node_cache,wire_length_um,2.39755e+06
 node_cache_eco,bench_fetch_rate,1.748
 node_cache_eco,bench_hit_latency,8
 node_cache_eco,bench_reissue_latency,4
