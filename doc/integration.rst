@@ -31,8 +31,8 @@ the supply (Specification, section 13).
 
 ``clk`` is the 937.5 MHz core clock, one eighth of the 7,500 MT/s rate that
 the GPU fabric locks to. It enters at the notch's inner corner. Inside the
-block every flip-flop sees 438 to 507 ps of insertion delay at SS in both
-revisions (runs r21 and r22), against a bound of 595 ps, and the Liberty
+block every flip-flop sees 439 to 511 ps of insertion delay at SS in the
+base (run r25) and 439 to 512 ps in the ECO, against a bound of 595 ps, and the Liberty
 views carry it. ``apb_pclk`` is a 100 MHz clock asynchronous to
 ``clk``. In scan shift both clocks run at 100 MHz.
 
@@ -129,26 +129,26 @@ approved. The Node Cache ECO note gives the change in full.
 ===================
 
 The figures of each revision that an integrator reads are given in the
-table below, from the final base (run r21) and the ECO on it (run r22).
-Setup is at SS and hold at FF; the sign-off figures are the sign-off
-command's, the flat figures are timed across all three levels.
+table below, from run r25. Setup is at SS and hold at FF; the sign-off
+figures are the sign-off command's, the flat figures are timed across all
+three levels.
 
 ================================ ====================== ======================
 Figure                           Base                   ECO
 ================================ ====================== ======================
 ``l2fill_*`` pins                south, x 338.8 to      notch, east-facing,
-                                 362.6 um, M5 and M7    y 231.2 to 247.6 um,
+                                 366.3 um, M5 and M7    y 231.2 to 247.6 um,
                                                         M4 and M6
 west-edge budgets, in / out      427 / 373 ps (built    534 / 480 ps
                                  to 534 / 480 ps)
-west-edge slack at 534 / 480 ps  +95.6 / +116.8 ps      +96.1 / +116.3 ps
-sign-off setup / hold            +48.7 / +10.2 ps       +48.6 / +10.2 ps
-flat setup (func) / hold         +16.4 / +10.1 ps       +22.3 / +10.1 ps
-clock insertion, SS / FF         506.9 / 306.2 ps       507.0 / 306.3 ps
-clock skew, SS / FF              68.7 / 48.8 ps         68.9 / 48.8 ps
-static drop, VDD / VSS           1.17% / 1.07%          1.07% / 1.08%
-sign-off verdict                 SIGNOFF PASS, every    SIGNOFF PASS (run r22,
-                                 level, release run     not yet a release run)
+west-edge slack at 534 / 480 ps  +49.1 / +159.9 ps      +49.8 / +159.0 ps
+sign-off setup / hold            +32.2 / +9.6 ps        +32.2 / +9.6 ps
+flat setup (func) / hold         +35.4 / +9.6 ps        +18.6 / +9.6 ps
+clock insertion, SS / FF         510.6 / 315.2 ps       512.1 / 316.0 ps
+clock skew, SS / FF              71.6 / 63.7 ps         73.0 / 64.5 ps
+static drop, VDD / VSS           1.24% / 1.07%          1.07% / 1.08%
+sign-off verdict                 SIGNOFF FAIL, slew     SIGNOFF FAIL, the same
+                                 limit on two nets      nets
 ================================ ====================== ======================
 
 Both revisions share the partitions' views, which the ECO leaves alone.

@@ -84,6 +84,20 @@ r23   node_cache   789f5b6   routed, GDS,       +48.7      0          +10.2    0
                              release sign-off                                                             record
 r23   node_cache   789f5b6   ECO on r23's base, +48.6      0          +10.2    0 over capacity  0         see r23
       (ECO)                  release sign-off                                                             record
+r24   node_cache   203b377   routed, GDS        -48.9      -158.7     +11.6    0 over capacity  0         see r24
+                                                (flow)                (flow)                              record
+r24   node_cache   34c0368   routed, GDS        +37.7      0          +10.0    0 over capacity  0         see r24
+                                                (flow)                (flow)                              record
+r25   cache_bank   6b973de   routed, GDS,       +12.0      0          +10.3    0                0         10,949 (57%)
+                             whole sign-off
+r25   ray_state    6b973de   routed, GDS,       +46.4      0          +9.3     0                0         9,528 (55%)
+                             whole sign-off
+r25   node_cache   6b973de   routed, GDS,       +32.2      0          +9.6     0 over capacity  0         see r25
+                             sign-off, FAIL                                                               record
+                             (slew)
+r25   node_cache   6b973de   ECO on r25's base, +32.2      0          +9.6     0 over capacity  0         see r25
+      (ECO)                  sign-off, FAIL                                                               record
+                             (slew)
 ===== ============ ========= ================== ========== ========== ======== ================ ========= =====================
 
 Runs r01 and r02 ran the flow of commit 21a01d0 in the main working tree,
@@ -138,3 +152,12 @@ signoff`` from a clean clone at commit 789f5b6 and an empty build folder,
 which built both revisions and ran every level's sign-off with
 ``--release`` (SIGNOFF PASS at all four) and every project check. Its
 figures equal those of r21 and r22.
+
+Run r24 (``runs/r24_reset_order_layouts.rst``) took the top and the ECO
+through the flow at the two RTL states of the reset-order mend; its rows
+give the flow's final figures. Run r25
+(``runs/r25_make_signoff_reset_order.rst``) is one ``make signoff`` from a
+clean clone at commit 6b973de with ``--record``: the partitions passed, the
+base top failed its slew limit on two nets, and the ECO's top, signed off
+alone on the same build folder after the make, failed the same limit on the
+same nets.
