@@ -160,4 +160,4 @@ give the flow's final figures. Run r25
 clean clone at commit 6b973de with ``--record``: the partitions passed, the
 base top failed its slew limit on two nets, and the ECO's top, signed off
 alone on the same build folder after the make, failed the same limit on the
-same nets.
+same nets (SIGNOFF FAIL, 30 passed).

@@ -87,19 +87,22 @@ The ECO's whole sign-off was run alone on r25's build folder, with
 
     signoff run signoff/node_cache_eco.toml --out build/signoff/node_cache_eco --record -j 8
 
-At 06:56, when this record was written, it had not ended: 26 checks had
-passed, and its DRC, fault and record checks were still running. It fails the
-slew limit on the same two nets as the base, which the ECO leaves as they are
-(worst 405 ps at ``_25804_/A`` at SS, 326 ps on the scan-enable branch at TT).
-Its frozen check passed 9 of 9 items against the base's final DEF, and its
-setup and hold are +32.2 ps and +9.6 ps, as the base's. Its drop is 1.07% on
-VDD and 1.08% on VSS. The ECO's flat timing and budget checks, which had
-failed in the make for want of this sign-off's parasitics, were then run
-(``make flat-timing-eco eco-budget-eco``) and passed: flat setup +18.6 ps
+It ended at 07:02 UTC in::
+
+    SIGNOFF FAIL node_cache_eco (not signed off): 30 passed; failed: electrical; not applicable: antenna, rebuilt, record
+
+It fails the slew limit on the same two nets as the base, which the ECO leaves
+as they are (worst 405 ps at ``_25804_/A`` at SS, 326 ps on the scan-enable
+branch at TT). Its frozen check passed 9 of 9 items against the base's final
+DEF, and its setup and hold are +32.2 ps and +9.6 ps, as the base's. Its drop
+is 1.07% on VDD and 1.08% on VSS. The ECO's flat timing and budget checks,
+which had failed in the make for want of this sign-off's parasitics, were then
+run (``make flat-timing-eco eco-budget-eco``) and passed: flat setup +18.6 ps
 (func, SS) and +693.0 ps (shift, SS), hold +9.6 ps, clk skew 73.0 ps at SS and
-64.5 ps at FF, insertion 512.1 ps, west-edge budgets +49.8 / +159.0 ps. Its
-summed IR check reads the sign-off's report, which did not exist yet, and was
-not run again.
+64.5 ps at FF, insertion 512.1 ps, west-edge budgets +49.8 / +159.0 ps.
+``make ir-sum-eco`` then gave 1.07% + 0.55% = 1.62% on VDD and 1.08% + 0.55% = 1.63%
+on VSS (PASS). Its record check wrote the ECO's figures into
+``runs/signoff.csv``.
 
 4 Project Checks
 ================

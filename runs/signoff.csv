@@ -33,19 +33,19 @@ node_cache,wire_length_um,2.39755e+06
 node_cache_eco,bench_fetch_rate,1.748
 node_cache_eco,bench_hit_latency,8
 node_cache_eco,bench_reissue_latency,4
-node_cache_eco,cell_area_um2,7387.83
+node_cache_eco,cell_area_um2,7761.27
 node_cache_eco,core_area_um2,182008
 node_cache_eco,die_area_um2,341915
-node_cache_eco,excepted_endpoints,204
+node_cache_eco,excepted_endpoints,208
 node_cache_eco,exceptions,16
-node_cache_eco,hold_slack_ns,0.010185
+node_cache_eco,hold_slack_ns,0.009621
 node_cache_eco,max_delays_ns,1.067
 node_cache_eco,period_ns,1.067
-node_cache_eco,power_mw,268.605
-node_cache_eco,setup_slack_ns,0.048567
-node_cache_eco,synth_cells,21098
-node_cache_eco,timed_endpoints,41364
-node_cache_eco,wire_length_um,2.41454e+06
+node_cache_eco,power_mw,269.954
+node_cache_eco,setup_slack_ns,0.032231
+node_cache_eco,synth_cells,21022
+node_cache_eco,timed_endpoints,41380
+node_cache_eco,wire_length_um,2.42049e+06
 ray_state,bench_fetch_rate,1.748
 ray_state,bench_hit_latency,8
 ray_state,bench_reissue_latency,4
