@@ -13,7 +13,7 @@ ECO_PARTITION_LIBS = $(foreach p,$(PARTITIONS),$(ECO_BASE)/$(p)/views/$(p)_slow.
 ECO_ENV = LEVEL=node_cache OUT_DIR=$(ECO_BASE)/node_cache SDC=$(ECO_SDC) CELL_LIBS= MACRO_LIBS= \
     SLOW_LIBS="$(call eco_libs,slow)" FAST_LIBS="$(call eco_libs,fast)" ECO_OUT=$(ECO_OUT)
 ECO_SCRIPTS = eco/fill_window.tcl eco/fill_move.tcl $(ECO_SDC) flow/load.tcl flow/procs.tcl \
-    flow/settings_node_cache.tcl flow/settings_backend_node_cache.tcl
+    flow/settings_node_cache.tcl flow/settings_backend_node_cache.tcl flow/limit_nets.tcl
 
 # $(1) script, $(2) log name
 define eco_stage

@@ -16,6 +16,7 @@ source flow/load.tcl
 source flow/settings_backend_$level.tcl
 source flow/margins_node_cache.tcl
 source $::env(OPTIONS_HOOK)
+source flow/limit_nets.tcl
 
 set eco_dir $::env(ECO_OUT)/node_cache
 set reports $eco_dir/reports
@@ -144,19 +145,11 @@ if {[check_antennas -report_file $reports/antennas.rpt]} {
 # that just met its slew limit over it (3 nets by 1.8 ps at most on a
 # trial of r17). Those nets alone are repaired, every other net being held,
 # and routed again.
+# The nets of the mode inputs are checked with their case analysis lifted
+# (limit_nets), as sign-off times them, and the constraints are read again
+# after the repair.
 extract_parasitics $extract_option
-set limit_nets {}
-with_output_to_variable limits {report_check_types -max_slew -max_capacitance -violators}
-foreach line [split $limits "\n"] {
-    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
-        set object [get_pins -quiet $name]
-        if {![llength $object]} {
-            set object [get_ports -quiet $name]
-        }
-        lappend limit_nets {*}[lmap net [get_nets -quiet -of_objects $object] {get_full_name $net}]
-    }
-}
-set limit_nets [lsort -unique $limit_nets]
+set limit_nets [limit_nets]
 puts "eco: [llength $limit_nets] nets over a slew or load limit: [lrange $limit_nets 0 9]"
 if {[llength $limit_nets]} {
     set routed_places [instance_places]
@@ -165,7 +158,7 @@ if {[llength $limit_nets]} {
         expr {[get_full_name $net] in $limit_nets ? [continue] : $net}
     }]
     set_dont_touch $held
-    repair_design -slew_margin $slew_margin
+    repair_design -slew_margin $slew_margin $case_ports_option
     unset_dont_touch $held
     legalize_changed
     destroy_changed_wires $routed_places
@@ -173,6 +166,8 @@ if {[llength $limit_nets]} {
     detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $route_iterations \
         $route_time_option $route_time_limit -verbose 1
 }
+read_sdc $::env(SDC)
+source flow/margins_node_cache.tcl
 
 # ----------------------------------------------------------------------------
 # Fill
@@ -207,4 +202,7 @@ report_checks -from [get_ports l2fill_*] -corner fast -path_delay min -group_pat
     -fields {slew cap fanout} > $reports/fill_hold.rpt
 report_checks -corner slow -path_delay max -group_path_count 10 -fields {slew cap fanout} > $reports/final_setup.rpt
 report_checks -corner fast -path_delay min -group_path_count 10 -fields {slew cap fanout} > $reports/final_hold.rpt
+# The limits are read as sign-off reads them, with the mode inputs' nets
+# timed (limit_nets); this is the stage's last report.
+unset_case_analysis [get_ports {scan_en scan_mode}]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt

@@ -30,7 +30,7 @@ $(BUILD)/node_cache/6_final.odb: $(BUILD)/node_cache/stamps/finish
 	$(call backend_stage,node_cache,finish_node_cache)
 
 $(eval $(call stamp_rule,$(BUILD)/node_cache/stamps/finish,$(BUILD)/node_cache/5_route.odb \
-    $(node_cache_BACKEND_STAGE) flow/finish_node_cache.tcl $(ROUTE_HOOK),$(node_cache_SETTINGS)))
+    $(node_cache_BACKEND_STAGE) flow/finish_node_cache.tcl flow/limit_nets.tcl $(ROUTE_HOOK),$(node_cache_SETTINGS)))
 
 # ----------------------------------------------------------------------------
 # Merged GDS

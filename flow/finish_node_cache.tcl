@@ -16,6 +16,7 @@ source flow/load.tcl
 source flow/settings_backend_$level.tcl
 source flow/margins_node_cache.tcl
 source $::env(OPTIONS_HOOK)
+source flow/limit_nets.tcl
 set reports $out_dir/reports
 
 # ----------------------------------------------------------------------------
@@ -31,28 +32,21 @@ extract_parasitics $extract_option
 # Slew and load are repaired on the nets that break a limit alone, every
 # other net being held, since the repair otherwise also buffers thousands of
 # nets over the partitions. Long nets in the crowded spine ran on low layers
-# and read up to 358 ps at their loads.
-set limit_nets {}
-with_output_to_variable limits {report_check_types -max_slew -max_capacitance -violators}
-foreach line [split $limits "\n"] {
-    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
-        set object [get_pins -quiet $name]
-        if {![llength $object]} {
-            set object [get_ports -quiet $name]
-        }
-        lappend limit_nets {*}[lmap net [get_nets -quiet -of_objects $object] {get_full_name $net}]
-    }
-}
-set limit_nets [lsort -unique $limit_nets]
+# and read up to 358 ps at their loads. The nets of the mode inputs are
+# checked and repaired with their case analysis lifted (limit_nets), and the
+# constraints are read again after the repair.
+set limit_nets [limit_nets]
 puts "limits: [llength $limit_nets] nets over a slew or load limit: [lrange $limit_nets 0 9]"
 if {[llength $limit_nets]} {
     set held [lmap net [get_nets *] {
         expr {[get_full_name $net] in $limit_nets ? [continue] : $net}
     }]
     set_dont_touch $held
-    repair_design -slew_margin $slew_margin
+    repair_design -slew_margin $slew_margin $case_ports_option
     unset_dont_touch $held
 }
+read_sdc $::env(SDC)
+source flow/margins_node_cache.tcl
 
 source $::env(ROUTE_HOOK)
 detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $route_iterations \
@@ -143,4 +137,7 @@ report_tns -min
 report_design_area
 report_checks -corner slow -path_delay max -group_path_count 10 -fields {slew cap fanout} > $reports/final_setup.rpt
 report_checks -corner fast -path_delay min -group_path_count 10 -fields {slew cap fanout} > $reports/final_hold.rpt
+# The limits are read as sign-off reads them, with the mode inputs' nets
+# timed (limit_nets); this is the stage's last report.
+unset_case_analysis [get_ports {scan_en scan_mode}]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt
