@@ -32,7 +32,7 @@ the supply (Specification, section 13).
 ``clk`` is the 937.5 MHz core clock, one eighth of the 7,500 MT/s rate that
 the GPU fabric locks to. It enters at the notch's inner corner. Inside the
 block every flip-flop sees 439 to 511 ps of insertion delay at SS in the
-base (run r25) and 439 to 512 ps in the ECO, against a bound of 595 ps, and the Liberty
+base (run r26) and 439 to 513 ps in the ECO, against a bound of 595 ps, and the Liberty
 views carry it. ``apb_pclk`` is a 100 MHz clock asynchronous to
 ``clk``. In scan shift both clocks run at 100 MHz.
 
@@ -129,7 +129,7 @@ approved. The Node Cache ECO note gives the change in full.
 ===================
 
 The figures of each revision that an integrator reads are given in the
-table below, from run r25. Setup is at SS and hold at FF; the sign-off
+table below, from run r26. Setup is at SS and hold at FF; the sign-off
 figures are the sign-off command's, the flat figures are timed across all
 three levels.
 
@@ -141,14 +141,13 @@ Figure                           Base                   ECO
                                                         M4 and M6
 west-edge budgets, in / out      427 / 373 ps (built    534 / 480 ps
                                  to 534 / 480 ps)
-west-edge slack at 534 / 480 ps  +49.1 / +159.9 ps      +49.8 / +159.0 ps
-sign-off setup / hold            +32.2 / +9.6 ps        +32.2 / +9.6 ps
-flat setup (func) / hold         +35.4 / +9.6 ps        +18.6 / +9.6 ps
-clock insertion, SS / FF         510.6 / 315.2 ps       512.1 / 316.0 ps
-clock skew, SS / FF              71.6 / 63.7 ps         73.0 / 64.5 ps
+west-edge slack at 534 / 480 ps  +49.1 / +159.9 ps      +46.6 / +162.2 ps
+sign-off setup / hold            +32.2 / +9.6 ps        +28.1 / +9.6 ps
+flat setup (func) / hold         +35.4 / +9.6 ps        +29.6 / +9.6 ps
+clock insertion, SS / FF         510.6 / 315.2 ps       512.6 / 316.2 ps
+clock skew, SS / FF              71.6 / 63.7 ps         73.3 / 64.0 ps
 static drop, VDD / VSS           1.24% / 1.07%          1.07% / 1.08%
-sign-off verdict                 SIGNOFF FAIL, slew     SIGNOFF FAIL, the same
-                                 limit on two nets      nets
+sign-off verdict                 SIGNOFF PASS           SIGNOFF PASS
 ================================ ====================== ======================
 
 Both revisions share the partitions' views, which the ECO leaves alone.

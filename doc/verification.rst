@@ -363,7 +363,7 @@ from the first sample on (``xx00xxxxxxx00``) and ends at its watchdog.
 
 The sign-off's gate simulation runs every bench run on the synthesized and
 the final netlist of the top, from three random starts and from all ones.
-On the synthesized and final netlists of both revisions (run r25) each
+On the synthesized and final netlists of both revisions (run r26) each
 workload run printed a fetch rate of 1.745 per cycle, and each latency run
 a hit latency of 8 and a first reissue of 4; the RTL gives 1.748.
 

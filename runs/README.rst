@@ -98,6 +98,14 @@ r25   node_cache   6b973de   routed, GDS,       +32.2      0          +9.6     0
 r25   node_cache   6b973de   ECO on r25's base, +32.2      0          +9.6     0 over capacity  0         see r25
       (ECO)                  sign-off, FAIL                                                               record
                              (slew)
+r26   cache_bank   21a48b4   routed, GDS,       +12.0      0          +10.3    0                0         10,949 (57%)
+                             release sign-off
+r26   ray_state    21a48b4   routed, GDS,       +46.4      0          +9.3     0                0         9,528 (55%)
+                             release sign-off
+r26   node_cache   21a48b4   routed, GDS,       +32.2      0          +9.6     0 over capacity  0         see r26
+                             release sign-off                                                             record
+r26   node_cache   21a48b4   ECO on r26's base, +28.1      0          +9.6     0 over capacity  0         see r26
+      (ECO)                  release sign-off                                                             record
 ===== ============ ========= ================== ========== ========== ======== ================ ========= =====================
 
 Runs r01 and r02 ran the flow of commit 21a01d0 in the main working tree,
@@ -161,3 +169,9 @@ clean clone at commit 6b973de with ``--record``: the partitions passed, the
 base top failed its slew limit on two nets, and the ECO's top, signed off
 alone on the same build folder after the make, failed the same limit on the
 same nets (SIGNOFF FAIL, 30 passed).
+
+Run r26 (``runs/r26_release_slew_repair.rst``) is one ``make signoff``
+from a clean clone at commit 21a48b4 and an empty build folder, whose
+finishing and ECO stages check and repair the mode inputs' nets with their
+case analysis lifted. Every level's sign-off ran with ``--release``
+(SIGNOFF PASS at all four), and every project check passed.
