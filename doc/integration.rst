@@ -37,7 +37,9 @@ views carry it. ``apb_pclk`` is a 100 MHz clock asynchronous to
 ``clk``. In scan shift both clocks run at 100 MHz.
 
 ``rst_n`` and ``apb_preset_n`` are asynchronous at the pins and are
-synchronized inside. Either may be asserted alone. A core reset clears the
+synchronized inside. Either may be asserted alone. ``clk`` must run from at
+least four edges before ``apb_preset_n`` rises until 8 ``apb_pclk`` edges
+after it, at power-on too. A core reset clears the
 traversal state, and the block accepts requests again at most 40 cycles after
 its release, once the tag sweep has ended. An APB reset leaves traffic
 running. The port behaviour of each is given in

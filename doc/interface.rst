@@ -40,9 +40,10 @@ apb_preset_n   in    1      APB reset, active low, asynchronous at the pin
 
 Both resets may be asserted and released at any time. ``rst_n`` is held low
 for at least four ``clk`` edges, and ``apb_preset_n`` is held low across at
-least one ``apb_pclk`` edge. Both are low at power-on. Each is synchronized
-inside the block. What a reset of one domain alone does at the ports is given
-in section 9.
+least one ``apb_pclk`` edge. Both are low at power-on. ``clk`` runs from at
+least four edges before ``apb_preset_n`` rises until 8 ``apb_pclk`` edges after
+it. Each reset is synchronized inside the block. What a reset of one domain
+alone does at the ports is given in section 9.
 
 3 Traversal Request Ports
 =========================

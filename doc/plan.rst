@@ -499,8 +499,9 @@ settled acknowledge.
 The APB reset pin is also synchronized into the core domain. The core trusts
 the APB side's held copy and request toggle only once the pin has been low
 and the APB side has since been in reset and left it. Since both resets are
-low at power-on, neither the power-up state nor a core reset can make the
-APB side trusted. When the core leaves reset, it takes the held copy from a
+low at power-on and ``clk`` runs while the APB reset ends (Node Cache
+Interface, section 2), neither the power-up state nor a core reset can make
+the APB side trusted. When the core leaves reset, it takes the held copy from a
 trusted APB side, and otherwise the default SPILL_BASE at once, which is
 what an APB side in reset holds or will hold. The core ignores changes of
 the request toggle while the APB side is not trusted, and through its own
