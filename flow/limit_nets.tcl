@@ -4,11 +4,9 @@
 
 # The constraints hold the mode inputs constant, and the layout tool's timer
 # gives the nets under that case analysis no slew, where sign-off times them
-# with the slews that they have: run r25's top passed its finishing stage's
-# check and failed sign-off on an inverter of scan_mode (399 ps at SS) and a
-# scan_en branch (348 ps). The case analysis of the mode inputs is therefore
-# lifted while the limits are checked; the caller reads the constraints
-# again once it has repaired the nets.
+# with the slews that they have. The case analysis of the mode inputs is
+# therefore lifted while the limits are checked, and the caller reads the
+# constraints again once it has repaired the nets.
 proc limit_nets {} {
     unset_case_analysis [get_ports {scan_en scan_mode}]
     with_output_to_variable limits {report_check_types -max_slew -max_capacitance -violators}
